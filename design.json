@@ -1,0 +1,50 @@
+{
+  "top": "dbc_top",
+  "files": [
+    "rtl/dbc_pkg.sv",
+    "rtl/dbc_sync.sv",
+    "rtl/dbc_clock_gate.sv",
+    "rtl/dbc_ram_256x64.sv",
+    "rtl/dbc_regfile_64x64.sv",
+    "rtl/dbc_regfile_32x46.sv",
+    "rtl/dbc_secded_dec.sv",
+    "rtl/dbc_elastic_buffer.sv",
+    "rtl/dbc_replay_buffer.sv",
+    "rtl/dbc_replay_ctrl.sv",
+    "rtl/dbc_die_tx.sv",
+    "rtl/dbc_die_rx.sv",
+    "rtl/dbc_die_port.sv",
+    "rtl/dbc_reset_ctrl.sv",
+    "rtl/dbc_ingest.sv",
+    "rtl/dbc_stamp.sv",
+    "rtl/dbc_ingest_fifo.sv",
+    "rtl/dbc_fanout.sv",
+    "rtl/dbc_epoch_table.sv",
+    "rtl/dbc_dispatch_gate.sv",
+    "rtl/dbc_config.sv",
+    "rtl/dbc_apb_slave.sv",
+    "rtl/dbc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dbc_tb",
+    "files": ["tb/dbc_tb_pkg.sv", "tb/dbc_ref_model.sv", "tb/dbc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/dbc_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dbc_top/config.mk", "sdc": ["constraints/dbc_top.sdc"]},
+  "goal": {"figure": "bench_delta_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
