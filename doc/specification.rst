@@ -216,7 +216,11 @@ that were in flight when it began.
 A return sampled by ``dbc_die_rx`` at edge *n* is used at edge *n* + 1, under
 the rules of the interface document. A used acknowledgment sets *K* and pulses
 ``spine_ack_valid``. A used NAK with *A* < *S* also sets *R*, *P* = *A* + 1 and
-*E* = *S*. During a replay it only moves *P* back. Since the send issue is
+*E* = *S*, whether or not a replay is in progress. At an edge that also issues
+a replay read, the NAK wins over that read's increment of *P* and over the end
+of the replay at *E*. The read still goes out and takes its credit, and the die
+discards it. Without this rule a NAK that met the read of *E* was lost, and the
+die waited for a version that was never sent again. Since the send issue is
 blocked while a NAK sits in the return register, *S* at the NAK already
 includes every delta that can reach the die port ahead of the replay. Credits
 are counted at *n* + 1 whatever the state of ``spine_enable``.
@@ -271,6 +275,161 @@ reset and before enabling any window.
 The die link is credit based, with cumulative acknowledgments and NAKs. Its
 rules, and the order in which deltas reach the die around a NAK, are in the
 interface document.
+
+Protocol models
+---------------
+
+The ordering and replay rules of the die link are model-checked with rumur in
+two Murphi models under ``model/``, which ``model/run.sh`` builds and runs
+(``make model``, outside CI). Each run must end without error within five
+minutes on four threads.
+
+``dbc_link.m`` follows the link message by message: deltas with their versions
+and data, credits, cumulative acknowledgments, NAKs and replays, and the die
+enable with ``spine_enable``. Both directions are queues, so any interleaving of
+deltas, credits and returns is explored. The die accepts a delta only when its
+version is the next one it expects. It may reject that delta with a NAK, and
+may also NAK when any delta arrives damaged, and then discards everything until
+A + 1 arrives again. It acknowledges in order whenever it likes. The top stamps
+deltas for the die, and DIE_ENABLE can be set before the first stamp and
+cleared at any time. A further rule feeds the partition returns of every
+version outside [*K*, *S*], with and without NAK.
+
+``dbc_send_pipeline.m`` follows the partition edge by edge, with the elastic
+buffer head, the send-path correction register, the die port register, the
+replay buffer with its single port and its write two edges after the send, the
+macro read and the replay read register, the credit and return registers, and
+*N*, *K*, *C*, *R*, *P* and *E*. It has the issue rules of the partition send
+and replay pipeline and no other stall or bypass. The elastic buffer and the
+die are free to act at every edge within the die rules.
+
+Both models check that the die accepts every delta once and in order, that each
+carries its own data, that credits are conserved and never overfill the die
+buffer, that *K* never passes the die, and that from every reachable state the
+stream can still complete. The pipeline model also checks that the die port
+register and the replay buffer port are never used twice at one edge, that every
+replay read finds version *P* in its slot, and that no write lands on an
+unacknowledged delta. Covers confirm that the colliding cases are reached, for
+example a NAK during a replay, a credit and a NAK in one cycle, a NAK with
+*A* = *S*, a replay read held for a write and a send held by a full buffer.
+
+Sizes
+~~~~~
+
+The models use the smallest sizes at which these cases meet. The stream starts
+at version 6 so that it wraps at 8. With at most 4 versions unacknowledged, the
+compare modulo 8 behaves as the 16-bit compare does with 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - parameter
+     - design
+     - link model
+     - pipeline model
+   * - version width
+     - 16 bits
+     - modulo 8
+     - modulo 8
+   * - deltas in one run
+     - unbounded
+     - 5
+     - 5
+   * - replay buffer
+     - 256
+     - 4
+     - 4
+   * - die buffer (credits)
+     - die's own
+     - 2
+     - 2
+   * - returns in flight
+     - one per cycle
+     - 2
+     - return register
+   * - NAKs in one run
+     - unbounded
+     - 3
+     - 3
+
+Three NAKs are needed because a NAK with *A* = *S* only comes from a die that
+NAKs a delta it already holds, such as a damaged duplicate from a restarted
+replay. A die that NAKs only the delta it expects always NAKs with *A* < *S*.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - model
+     - states
+     - time
+     - result
+   * - ``dbc_link.m``
+     - 84,662
+     - 5 s
+     - no error
+   * - ``dbc_send_pipeline.m``
+     - 35,741
+     - 3 s
+     - no error, with the NAK rule below
+
+Larger runs with 6 deltas, a die buffer of 3 and 4 NAKs also pass (878,835 and
+276,059 states). The models leave out stored-word errors, the fan-out side of
+the credit loop (the elastic buffer head may refill at any edge) and, in the
+pipeline model, ``spine_enable``, which is held high. The link model covers
+the disable.
+
+Findings
+~~~~~~~~
+
+The pipeline rules as first written lost a NAK. Issuing *E* ended the replay,
+and a NAK used during a replay only moved *P* back. When both happen at one
+edge, the replay ends with *P* moved back and *R* cleared. The die waits for
+*A* + 1, discards the new deltas that follow, and never NAKs again, because it
+only NAKs the delta it expects. The model reaches this in 25 edges with two NAKs.
+The die rejects the first delta, then rejects the replayed third delta while
+the partition, short of credits, is about to read the fourth and last. We
+therefore let a used NAK with *A* < *S* set *R*, *P* = *A* + 1 and *E* = *S* in
+every case, and at an edge that also issues a replay read, the NAK wins over
+that read's increment of *P* and over its end of the replay. The read still goes
+out and takes its credit, and the die discards it.
+
+The link model also reached a replay that is still running when
+``spine_enable`` falls. A second NAK for a damaged duplicate can restart the
+replay after the die has caught up and acknowledged its last version. That
+replay completes only because credits are counted while ``spine_enable`` is low.
+A die that follows the rules never sends a return outside [*K*, *S*], so the
+rule that ignores such returns protects against a faulty die or wire only.
+
+Each counterexample, including those from deliberately broken copies of the
+models, is a testbench run. Every broken rule was seen to fail: a send right
+after a replay read, a replay read at the edge of a write, a send while a NAK
+waits, the send limit one too high, credits counted only while ``spine_enable``
+is high, a NAK ignored during a replay, and a return window without its upper
+bound.
+
+Decisions
+~~~~~~~~~
+
+The models settle these points, and the RTL and the testbench die model follow
+them:
+
+* A rejected or damaged delta returns its credit, like any discarded one.
+* Returns reach the partition in the order in which the die sends them.
+  Credits and returns are separate, with no order between them.
+* Any NAK in the return register blocks a new send, even one that will be
+  ignored or one with *A* = *S*, so the issue logic needs no window compare.
+* An acknowledgment that passes *P* during a replay does not shorten it. The
+  rest of the replay is sent and the die discards it.
+* The send limit is tested against *K* before the edge, so a return used at an
+  edge frees space from the next edge on.
+* The elastic buffer head can be refilled at the edge at which it is popped.
+* DIE_ENABLE can be set, cleared and set again before the first stamp. A die
+  cleared then has *L* = 0, and its ``spine_enable`` falls at once.
+* A die that receives a version ahead of the one it expects, while it has no
+  NAK outstanding, has lost a delta. The models treat this as an error, and the
+  testbench die model flags it.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,177 @@
+Dampel-DBC design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below had a failing case, and
+the plan was changed as shown. A second review of the plan added the cases in
+the second table. The last column names the testbench run (``+test=NAME``), the
+model or the flow run that covers each row.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - An APB reset returned the registers to no die enabled. The gate then saw
+       every die as done and granted draws whose deltas were still in the FIFO,
+       and the fan-out sent those deltas to no die.
+     - The configuration lives in the ``clk`` domain and only ``rst_n`` resets
+       it. ``presetn`` resets the APB slave and the ``pclk`` side of the
+       crossing.
+     - ``apb_reset``: APB reset in mid-traffic with draws waiting, every stream
+       and grant checked
+   * - R2
+     - serious
+     - A die enabled after a drain had nothing outstanding until its first
+       delta arrived, so a draw accepted with the next write was granted before
+       that write reached the die. An old acknowledged version could also be
+       compared across the wrap.
+     - Enables apply at the stamp and can be set only before the first stamp
+       after a core reset. A later set has no effect and is not kept.
+     - ``enables``: enable before the first write, enable written after
+       traffic, draw in the cycle of the first write
+   * - R3
+     - serious
+     - Disabling a stalled die left its buffer, credits and replay pointers
+       stale, so a re-enable sent old deltas out of order and saw the replay
+       buffer as full.
+     - Each delta carries its stamp-time mask. A disabled die still gets what
+       was stamped for it, the gate waits for it up to its last version, and
+       ``spine_enable`` falls only after that. No re-enable before a core reset.
+     - ``enables``: disable in mid-traffic with draws naming the die; link
+       model with disable
+   * - R4
+     - serious
+     - After a core reset the dies returned credits while the partitions were
+       still held in reset by the synchronizer, so the first credits were lost
+       and the broadcast could stall for good.
+     - The release edge is specified (edge 5, or 6 with a late synchronizer),
+       and dies return credits from edge 6. Earlier credits are ignored.
+     - ``core_reset``: core reset in mid-traffic, a stray credit at edge 4, an
+       access and credits in the first accepting cycles
+   * - R5
+     - moderate
+     - Error counters on ``pclk`` could count at most about one event in ten
+       of a stuck bit that is corrected on every delta, and two decoders shared
+       one pulse.
+     - Saturating counters in the ``clk`` domain, one per partition and
+       decoder, read through the handshake. ``spine_err_*`` are two bits wide.
+     - ``sram_errors``: a single-bit error injected on every delta, counters
+       read back exactly
+   * - R6
+     - moderate
+     - A double error in granule 4 corrupted the version that addressed the
+       replay buffer, so the replay read the wrong slot and the die NAKed
+       forever.
+     - Each partition keeps its own next version for the replay address and
+       ``die_tx_version``. A version field that disagrees counts as
+       uncorrectable.
+     - ``sram_errors``: double error in the version field, stream continues in
+       order
+   * - R7
+     - serious
+     - A draw accepted with a write read the version counter before the write
+       was stamped and was granted before the write reached any die, also when
+       the write stages stalled on a full FIFO.
+     - The draw records the counter's value after the same stage's write, and
+       the ingest stages never stall (back-pressure is at the port).
+     - ``same_edge``: write and draw on one edge, with and without a full FIFO;
+       pipeline model
+   * - R8
+     - serious
+     - Grant latency counted from the last acknowledgment read about 100 cycles
+       for a draw that arrived after its acknowledgments, and ingest latency
+       counted queueing during a replay. Through the epoch table a satisfied
+       draw took exactly 7 cycles.
+     - Grant latency counts from the latest of the last acknowledgment, the
+       acceptance and the edge after the previous grant. A draw loads a free
+       gate register directly (edge 5). Ingest latency is measured without
+       credit shortage or NAKs.
+     - ``workload`` and ``latency`` print both figures; goals in the top's
+       limits
+   * - R9
+     - moderate
+     - Choosing the elastic-buffer depth for cell count alone could pick 2,
+       which gives 67% throughput on the 3-cycle credit loop.
+     - The depth is never below the loop length, and a spine register stage
+       raises that minimum.
+     - ``workload`` at the chosen depth prints ``delta_rate_pct``
+   * - R10
+     - moderate
+     - The replay macro row (3 x (16.72 + 16 + 16.72) = 148.32 um) was wider
+       than the 148 um core, and smaller depths shrink the core further.
+     - Channel width = (core width - 100.32 um) / 3, at least 14 um; below a
+       core width of 142.3 um the row sets the width.
+     - floorplan check in CI: macros inside the core, channel width, taps
+   * - R11
+     - serious
+     - The spine carried about 410 nets in 10 um. After the 25% global-route
+       reserve and the rails, about 338 tracks were left, so it overflowed.
+     - Only the bus and the eastern valids and credits use the spine (364
+       nets), with no rows in it. Eastern returns, enables, clock and reset run
+       down the middle channel and along the south channel.
+     - first global route of the top: overflow and spine congestion picture
+       in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - With the enables cleared by a core reset, a die's initial credits
+       arrived while its ``spine_enable`` was low and were dropped. Once the
+       die was enabled the partition held no credits, and the broadcast
+       stopped for every die.
+     - Die credits are counted whenever the core is out of reset.
+       ``spine_enable`` gates only acknowledgments and NAKs.
+     - ``enables``: credits returned before the enable, then full traffic
+   * - S2
+     - serious
+     - The die mask beside each FIFO entry had no protection, so one upset bit
+       dropped a delta from one die's stream and shifted every later version
+       on that die by one.
+     - Three copies of the mask are stored in the spare FIFO bits and voted at
+       the FIFO output.
+     - ``sram_errors``: injection into one stored mask copy, every stream
+       checked
+   * - S3
+     - serious
+     - A draw naming a die that was never enabled (or was disabled long ago)
+       compared 32,768 with that die's frozen version 0 across the wrap, saw
+       it as not reached and blocked every later grant.
+     - A disabled die that has acknowledged its last stamped version exactly,
+       or was never enabled, counts as satisfied without a comparison.
+     - ``wrap``: writes past 65,535 with a never-enabled die in the draw masks
+   * - S4
+     - moderate
+     - The release edge was one fixed edge, but an asynchronous ``rst_n`` can
+       be captured one edge later. A die that sent its first credit at that
+       edge would lose it.
+     - Release is specified as edge 5 or 6, and dies return credits from edge 6.
+       The reset runs vary the die's first credit edge.
+     - ``core_reset``
+   * - S5
+     - moderate
+     - An enable written after the first stamp was "held until the next core
+       reset", which also clears it, so its outcome was undefined.
+     - An enable set after the first stamp has no effect and is not kept;
+       software sets it again after the core reset.
+     - ``enables``: late enable reads back 0 and the die gets nothing
