@@ -34,15 +34,15 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "dbc_tb",
-    "files": ["tb/dbc_tb_pkg.sv", "tb/dbc_ref_model.sv", "tb/dbc_tb.sv"],
+    "files": ["tb/dbc_tb_pkg.sv", "tb/dbc_ref_model.sv", "tb/dbc_die_model.sv", "tb/dbc_tb_if.sv", "tb/dbc_bench.sv", "tb/dbc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=nak", "+test=backpressure", "+test=errors", "+test=enables", "+test=core_reset", "+test=apb_reset", "+test=wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dbc_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_32x46", "dbc_die_port"],
   "platform": "asap7",
   "flow": {"config": "flow/dbc_top/config.mk", "sdc": ["constraints/dbc_top.sdc"]},
   "goal": {"figure": "bench_delta_rate_pct", "claimed": null},

@@ -312,8 +312,9 @@ The draw is granted once every die *N* in ``cp_draw_dies`` is satisfied:
 * die *N* is disabled and has acknowledged ``L[N]`` exactly (its stream is
   complete), or was never enabled since the core reset.
 
-A draw whose recorded version is 0 (no delta since the core reset) is
-satisfied by every die at once. Draws are granted in acceptance order, at most
+A draw accepted before the first delta since the core reset records version
+0 and is satisfied by every die at once. After a wrap, 0 is an ordinary
+version. Draws are granted in acceptance order, at most
 one per cycle, each with one cycle of ``disp_grant_valid`` and its
 ``cp_draw_id``. ``cp_draw_ready`` is a register that is high while fewer than 32
 draws are accepted and not granted, counting the draw accepted at the same edge.
@@ -386,8 +387,9 @@ The slave follows AMBA APB3 with wait states. Each access crosses to the
 five ``pclk`` cycles. A read returns the value of the register in the ``clk``
 domain at the moment the access is performed there. ``apb_pslverr`` is set for
 an address that is not in the map and for any access that meets a core reset:
-one whose setup phase comes while ``rst_n``, synchronized to ``pclk``, is low,
-or that is waiting for the ``clk`` domain when a core reset starts. Such an
+one whose setup phase comes while the core is in reset, as the top's last core
+reset stage synchronized to ``pclk`` shows it, or that is waiting for the
+``clk`` domain when a core reset starts. Such an
 access has no effect. Writes to read-only registers are ignored without an
 error. Bits shown as reserved read as 0 and ignore writes.
 
@@ -484,8 +486,9 @@ can be tested in a system:
        instead of data bits 0 and 1 of the selected granule
    * - [6:4]
      - GRANULE
-     - granule 0 to 4 of the protected word for TARGET 1 (values above 4 act as
-       4); not used for other targets
+     - for TARGET 1: granule 0 to 4 of the protected word, or 5 to 7 for the
+       first stored copy of the die mask (bit 0, and bit 1 with DOUBLE; the
+       other two copies outvote it); not used for other targets
    * - [7]
      - CONTINUOUS
      - 1: every write while set; 0: the next write only, after which TARGET

@@ -472,8 +472,11 @@ data into a holding register and raises its acknowledge. The read data is
 taken on the ``pclk`` side only after the acknowledge has been synchronized, so
 it is stable when sampled. After a core reset the ``clk`` side acts on a request
 only after it has seen the request low once, so an access that met the reset is
-never performed late. The ``pclk`` side learns of a core reset through ``rst_n``
-synchronized to ``pclk`` and ends the waiting access with ``apb_pslverr``.
+never performed late. The ``pclk`` side learns of a core reset from the top's
+last core reset stage, synchronized to ``pclk``, and ends the waiting access
+with ``apb_pslverr``. Taking the last stage rather than the pin means that the
+``pclk`` side never sends a request before the ``clk`` side can see it, even in
+``shift`` mode where both clocks are equal.
 
 Floorplan
 ---------
