@@ -332,7 +332,9 @@ Die interface
 Deltas and credits
 ~~~~~~~~~~~~~~~~~~
 
-The partition sends a delta by raising ``die_tx_valid`` for one cycle. It holds
+The partition sends a delta by raising ``die_tx_valid`` for one cycle. The
+other ``die_tx_`` outputs are valid only in that cycle and carry no meaning
+otherwise. It holds
 no die credits after a core reset, and each delta sent, new or replayed, takes
 one. The die returns one credit in each cycle in which ``die_tx_credit`` is high,
 starting with its buffer depth after reset (see Reset). The partition counts at

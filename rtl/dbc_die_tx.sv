@@ -33,14 +33,15 @@ module dbc_die_tx
     end
   end
 
-  // Delta fields hold between deltas; the two paths never load in the same cycle
+  // Delta fields load at every edge, so the send flag drives only a few loads and can
+  // also serve as the spine credit. The paths never carry a delta in the same cycle.
   always_ff @(posedge clk) begin
     if (replay_valid) begin
       die_tx_data <= replay_fields[0 +: DATA_W];
       die_tx_mask <= replay_fields[MASK_LSB +: MASK_W];
       die_tx_addr <= replay_fields[ADDR_LSB +: ADDR_W];
       die_tx_version <= replay_version;
-    end else if (send_valid) begin
+    end else begin
       die_tx_data <= send_fields[0 +: DATA_W];
       die_tx_mask <= send_fields[MASK_LSB +: MASK_W];
       die_tx_addr <= send_fields[ADDR_LSB +: ADDR_W];

@@ -23,34 +23,18 @@ module dbc_replay_buffer
   localparam int FLIP_VERSION = 4 * GRANULE_W + G4_VERSION_LSB;
 
   logic [WORD_W-1:0]   encoded;
+  logic [1:0]          flip_bits;
   logic [WORD_W-1:0]   flip;
   logic [REPLAY_W-1:0] stored;
   logic [7:0]          address;
   logic [REPLAY_W-1:0] macro_out;
   logic [BANKS-1:0]    read_clk;
 
-  // Encode granule by granule, as encode_delta does. One call of encode_delta for the
-  // whole word exceeds the default loop-unroll limit of the synthesis front end.
-  for (genvar g = 0; g < GRANULES - 1; g++) begin : g_encode
-    assign encoded[g*GRANULE_W +: GRANULE_W] = secded64_encode(write_data[g*64 +: 64]);
-  end
+  // Encode and inject
+  assign encoded = encode_delta(write_data, write_mask, write_addr, write_version);
 
-  assign encoded[(GRANULES-1)*GRANULE_W +: GRANULE_W] = secded64_encode({write_version, write_addr, write_mask});
-
-  // Error injection
-
-  always_comb begin
-    flip = '0;
-    if (err_inject[0]) begin
-      if (err_inject[2]) begin
-        flip[FLIP_VERSION] = 1'b1;
-        flip[FLIP_VERSION+1] = err_inject[1];
-      end else begin
-        flip[FLIP_LOW] = 1'b1;
-        flip[FLIP_LOW+1] = err_inject[1];
-      end
-    end
-  end
+  assign flip_bits = {err_inject[0] & err_inject[1], err_inject[0]};
+  assign flip = err_inject[2] ? (WORD_W'(flip_bits) << FLIP_VERSION) : (WORD_W'(flip_bits) << FLIP_LOW);
 
   // The 24 spare bits of the last bank are written as zero and never read
   assign stored = {{(REPLAY_W - WORD_W){1'b0}}, encoded ^ flip};

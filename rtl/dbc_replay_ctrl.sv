@@ -42,7 +42,7 @@ module dbc_replay_ctrl
   // We keep the newest version sent (S) rather than the next one (N = S + 1). While a
   // replay runs no new delta is sent, so S is also the last version to replay.
   logic [VERSION_W-1:0] newest;
-  logic [VERSION_W-1:0] acked;
+  logic [VERSION_W-1:0] acknowledged;
   logic [CREDIT_W-1:0]  credits;
   logic                 replaying;
   logic [VERSION_W-1:0] replay_next;
@@ -60,7 +60,7 @@ module dbc_replay_ctrl
 
   // Issue
   assign have_credit = (credits != '0);
-  assign outstanding = newest - acked;
+  assign outstanding = newest - acknowledged;
   assign room = (outstanding < VERSION_W'(REPLAY_DEPTH));
 
   // A send waits for a NAK in the return register, so that S at the NAK covers every
@@ -71,7 +71,7 @@ module dbc_replay_ctrl
   assign issue = pop | read_enable;
 
   // Returns
-  assign return_offset = return_version - acked;
+  assign return_offset = return_version - acknowledged;
   assign return_used = return_valid & spine_enable & (return_offset <= outstanding);
   assign restart = return_used & return_nak & (return_version != newest);
   assign read_last = read_enable & (replay_next == newest);
@@ -88,7 +88,7 @@ module dbc_replay_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest <= '0;
-      acked <= '0;
+      acknowledged <= '0;
       credits <= '0;
       replaying <= 1'b0;
       spine_ack_valid <= 1'b0;
@@ -98,7 +98,7 @@ module dbc_replay_ctrl
         newest <= newest + 1'b1;
       end
       if (return_used) begin
-        acked <= return_version;
+        acknowledged <= return_version;
       end
       spine_ack_valid <= return_used & (return_offset != '0);
       if (restart) begin
@@ -144,6 +144,6 @@ module dbc_replay_ctrl
   // The pop that fills the correction register also frees its elastic-buffer entry
   assign spine_credit = send_valid;
   assign send_version = newest;
-  assign spine_ack_version = acked;
+  assign spine_ack_version = acknowledged;
 
 endmodule
