@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dbc_tb",
     "files": [
@@ -35,19 +43,45 @@
       "rtl/dbc_top.sv",
       "tb/dbc_tb_pkg.sv",
       "tb/dbc_ref_model.sv",
+      "tb/dbc_die_model.sv",
+      "tb/dbc_tb_if.sv",
+      "tb/dbc_bench.sv",
       "tb/dbc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_die_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=nak",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=enables",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=wrap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dbc_ref_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dbc_die_port/config.mk", "sdc": ["constraints/dbc_die_port.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dbc_die_port/config.mk",
+    "sdc": [
+      "constraints/dbc_die_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

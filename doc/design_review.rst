@@ -65,7 +65,7 @@ First review
        one pulse.
      - Saturating counters in the ``clk`` domain, one per partition and
        decoder, read through the handshake. ``spine_err_*`` are two bits wide.
-     - ``sram_errors``: a single-bit error injected on every delta, counters
+     - ``errors``: a single-bit error injected on every delta, counters
        read back exactly
    * - R6
      - moderate
@@ -75,7 +75,7 @@ First review
      - Each partition keeps its own next version for the replay address and
        ``die_tx_version``. A version field that disagrees counts as
        uncorrectable.
-     - ``sram_errors``: double error in the version field, stream continues in
+     - ``errors``: double error in the version field, stream continues in
        order
    * - R7
      - serious
@@ -84,8 +84,8 @@ First review
        the write stages stalled on a full FIFO.
      - The draw records the counter's value after the same stage's write, and
        the ingest stages never stall (back-pressure is at the port).
-     - ``same_edge``: write and draw on one edge, with and without a full FIFO;
-       pipeline model
+     - ``latency`` (write and draw on one edge) and ``backpressure`` (the same
+       into a full FIFO); pipeline model
    * - R8
      - serious
      - Grant latency counted from the last acknowledgment read about 100 cycles
@@ -150,7 +150,7 @@ Second review
        on that die by one.
      - Three copies of the mask are stored in the spare FIFO bits and voted at
        the FIFO output.
-     - ``sram_errors``: injection into one stored mask copy, every stream
+     - ``errors``: injection into one stored mask copy, every stream
        checked
    * - S3
      - serious

@@ -1,0 +1,124 @@
+// Sizes, register map and common functions of the Dampel-DBC testbench
+package dbc_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Sizes seen at the ports
+  localparam int DIES = 4;
+  localparam int VERSION_SLOTS = 65536;
+  localparam int FIFO_ENTRIES = 64;
+  localparam int DRAW_ENTRIES = 32;
+  localparam int REPLAY_ENTRIES = 256;
+  localparam int CREDIT_LIMIT = 63;
+  localparam int COUNTER_LIMIT = 65535;
+
+  // Latencies in clk edges
+  localparam int INGEST_EDGES = 8;
+  localparam int INGEST_BOUND = 12;
+  localparam int GRANT_ACK_EDGES = 4;
+  localparam int GRANT_ACCEPT_EDGES = 5;
+  localparam int GRANT_BOUND = 7;
+
+  // A NAK sampled at edge e moves the replay pointer at e + 1, so the first replay
+  // read that uses it is issued at e + 2 and its delta is on the pins after e + 4.
+  localparam int REPLAY_FIRST_SAMPLE = 5;
+
+  // Core reset release, in edges after rst_n rises
+  localparam int FIRST_COUNTED_EDGE = 5;
+  localparam int FIRST_ACCEPT_EDGE = 6;
+
+  // Outputs are checked low from this edge after rst_n falls
+  localparam int RESET_QUIET_EDGE = 8;
+
+  // Register map
+  localparam logic [11:0] REG_DIE_ENABLE = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_VERSION = 12'h008;
+  localparam logic [11:0] REG_WINDOW_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_WINDOW_BASE = 12'h010;
+  localparam logic [11:0] REG_WINDOW_LIMIT = 12'h014;
+  localparam logic [11:0] REG_CORR_SEND = 12'h040;
+  localparam logic [11:0] REG_CORR_REPLAY = 12'h044;
+  localparam logic [11:0] REG_UNCORR_SEND = 12'h060;
+  localparam logic [11:0] REG_UNCORR_REPLAY = 12'h064;
+  localparam logic [11:0] REG_CORR_EPOCH = 12'h080;
+  localparam logic [11:0] REG_UNCORR_EPOCH = 12'h084;
+  localparam logic [11:0] REG_ERR_INJECT = 12'h090;
+
+  // ERR_INJECT targets
+  localparam int TARGET_OFF = 0;
+  localparam int TARGET_FIFO = 1;
+  localparam int TARGET_EPOCH = 2;
+  localparam int TARGET_REPLAY = 3;
+
+  // Kinds of injected error, as the decoders see them
+  localparam int FLIP_NONE = 0;
+  localparam int FLIP_SINGLE = 1;
+  localparam int FLIP_DOUBLE = 2;
+
+  function automatic logic [31:0] inject_word(int target, bit double_error, bit version_field,
+                                              int granule, bit continuous, logic [3:0] parts);
+    logic [31:0] word;
+    word = '0;
+    word[1:0] = target[1:0];
+    word[2] = double_error;
+    word[3] = version_field;
+    word[6:4] = granule[2:0];
+    word[7] = continuous;
+    word[11:8] = parts;
+    return word;
+  endfunction
+
+  function automatic logic [11:0] window_base_address(int window);
+    return REG_WINDOW_BASE + 12'(8 * window);
+  endfunction
+
+  function automatic logic [11:0] window_limit_address(int window);
+    return REG_WINDOW_LIMIT + 12'(8 * window);
+  endfunction
+
+  // Absolute version nearest a reference that has the given low 16 bits
+  function automatic int unwrap(int reference, logic [15:0] version);
+    logic [15:0] offset;
+    offset = version - reference[15:0];
+    return reference + int'($signed(offset));
+  endfunction
+
+  function automatic logic [15:0] low16(int value);
+    return value[15:0];
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int min2(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // Random stimulus
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = $urandom();
+    end
+    return value;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom_range(32'(high - low), 0));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99, 0)) < percent;
+  endfunction
+
+  function automatic bit chance_per_mille(int per_mille);
+    return int'($urandom_range(999, 0)) < per_mille;
+  endfunction
+
+endpackage
