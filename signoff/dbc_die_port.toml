@@ -18,6 +18,15 @@ sdc = ["constraints/dbc_die_port_shift.sdc"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
 
+# Memories of the top, which the top-level testbench simulates around the partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
 # Port budgets of the partition
 [[timing.port]]
 name = "*"
