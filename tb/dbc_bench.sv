@@ -18,6 +18,30 @@ package dbc_bench_pkg;
     virtual dbc_tb_if bus;
     real period_ns;
 
+    // Outputs as sampled at the last falling edge of their clock. A process woken by a
+    // rising edge can see an output before or after that edge updates it, depending on
+    // the simulator and on how the design is elaborated, so outputs are never read there.
+    typedef struct {
+      logic cp_wr_ready;
+      logic cp_draw_ready;
+      logic disp_grant_valid;
+      logic [15:0] disp_grant_id;
+      logic tx_valid [DIES];
+      logic [255:0] tx_data [DIES];
+      logic [31:0] tx_mask [DIES];
+      logic [15:0] tx_addr [DIES];
+      logic [15:0] tx_version [DIES];
+    } core_sample_t;
+
+    typedef struct {
+      logic [31:0] prdata;
+      logic pready;
+      logic pslverr;
+    } apb_sample_t;
+
+    core_sample_t sampled;
+    apb_sample_t apb_sampled;
+
     // Models
     dbc_ref_model ref_model;
     dbc_die_model die_model [DIES];
@@ -140,7 +164,8 @@ package dbc_bench_pkg;
       end
     endfunction
 
-    // Monitor: samples every port at each clk edge, before the edge takes effect
+    // Monitor: each clk edge is judged on the inputs that it takes and on the outputs
+    // sampled at the falling edge before it
     function void on_clk_rise();
       if (stopped) begin
         return;
@@ -167,9 +192,9 @@ package dbc_bench_pkg;
         end
         return;
       end
-      if (after_rise == FIRST_ACCEPT_EDGE && (bus.cp_wr_ready !== 1'b1 || bus.cp_draw_ready !== 1'b1)) begin
+      if (after_rise == FIRST_ACCEPT_EDGE && (sampled.cp_wr_ready !== 1'b1 || sampled.cp_draw_ready !== 1'b1)) begin
         fail($sformatf("ready low at edge %0d after rst_n rose (write %b, draw %b)", FIRST_ACCEPT_EDGE,
-                       bus.cp_wr_ready, bus.cp_draw_ready));
+                       sampled.cp_wr_ready, sampled.cp_draw_ready));
       end
 
       sample_grant();
@@ -177,9 +202,9 @@ package dbc_bench_pkg;
       version_before_edge = ref_model.version;
       sample_accept();
       for (int n = 0; n < DIES; n++) begin
-        if (bus.tx_valid[n] === 1'b1) begin
+        if (sampled.tx_valid[n] === 1'b1) begin
           port_delta(n);
-        end else if (bus.tx_valid[n] !== 1'b0) begin
+        end else if (sampled.tx_valid[n] !== 1'b0) begin
           fail($sformatf("die %0d valid unknown", n));
         end
       end
@@ -191,35 +216,35 @@ package dbc_bench_pkg;
 
     function void check_quiet();
       for (int n = 0; n < DIES; n++) begin
-        if (bus.tx_valid[n] !== 1'b0) begin
+        if (sampled.tx_valid[n] !== 1'b0) begin
           fail($sformatf("die %0d valid during core reset", n));
         end
       end
-      if (bus.disp_grant_valid !== 1'b0) begin
+      if (sampled.disp_grant_valid !== 1'b0) begin
         fail("grant during core reset");
       end
-      if (bus.cp_wr_ready !== 1'b0 || bus.cp_draw_ready !== 1'b0) begin
-        fail($sformatf("ready during core reset (write %b, draw %b)", bus.cp_wr_ready, bus.cp_draw_ready));
+      if (sampled.cp_wr_ready !== 1'b0 || sampled.cp_draw_ready !== 1'b0) begin
+        fail($sformatf("ready during core reset (write %b, draw %b)", sampled.cp_wr_ready, sampled.cp_draw_ready));
       end
     endfunction
 
     // Grants
     function void sample_grant();
       draw_t draw;
-      if (bus.disp_grant_valid === 1'b1) begin
+      if (sampled.disp_grant_valid === 1'b1) begin
         if (ref_model.draws.size() == 0) begin
-          fail($sformatf("grant of %h with no draw waiting", bus.disp_grant_id));
+          fail($sformatf("grant of %h with no draw waiting", sampled.disp_grant_id));
           return;
         end
         draw = ref_model.draws.pop_front();
-        if (bus.disp_grant_id !== draw.grant_id) begin
-          fail($sformatf("grant ID %h, expected %h (draw accepted at %0d)", bus.disp_grant_id, draw.grant_id,
+        if (sampled.disp_grant_id !== draw.grant_id) begin
+          fail($sformatf("grant ID %h, expected %h (draw accepted at %0d)", sampled.disp_grant_id, draw.grant_id,
                          draw.accept_edge));
         end
         check_grant(draw, cycle - 1, last_grant_edge);
         last_grant_edge = cycle - 1;
         grants++;
-      end else if (bus.disp_grant_valid !== 1'b0) begin
+      end else if (sampled.disp_grant_valid !== 1'b0) begin
         fail("grant valid unknown");
       end
     endfunction
@@ -301,13 +326,13 @@ package dbc_bench_pkg;
       bit expected;
       int upper;
       expected = ref_model.draws.size() < DRAW_ENTRIES;
-      if (bus.cp_draw_ready !== expected) begin
-        fail($sformatf("cp_draw_ready %b with %0d draws not granted", bus.cp_draw_ready, ref_model.draws.size()));
+      if (sampled.cp_draw_ready !== expected) begin
+        fail($sformatf("cp_draw_ready %b with %0d draws not granted", sampled.cp_draw_ready, ref_model.draws.size()));
       end
 
       // The FIFO holds at most the stamped deltas that no port has shown yet
       upper = ref_model.version - delivered_upto + ((last_miss_cycle == cycle - 1) ? 1 : 0);
-      if (upper < FIFO_ENTRIES && bus.cp_wr_ready !== 1'b1) begin
+      if (upper < FIFO_ENTRIES && sampled.cp_wr_ready !== 1'b1) begin
         fail($sformatf("cp_wr_ready low with at most %0d writes in the FIFO", upper));
       end
     endfunction
@@ -326,11 +351,11 @@ package dbc_bench_pkg;
         end
       end
       past = version_before_edge - slowest_newest();
-      if (bus.cp_wr_ready === 1'b0 && fifo_fill_seen < 0) begin
+      if (sampled.cp_wr_ready === 1'b0 && fifo_fill_seen < 0) begin
         fifo_fill_seen = past;
       end
-      if (stalled > 12 && (bus.cp_wr_ready === 1'b1) != (past < STALLED_FILL)) begin
-        fail($sformatf("cp_wr_ready %b with %0d writes past the stalled die ports, limit %0d", bus.cp_wr_ready,
+      if (stalled > 12 && (sampled.cp_wr_ready === 1'b1) != (past < STALLED_FILL)) begin
+        fail($sformatf("cp_wr_ready %b with %0d writes past the stalled die ports, limit %0d", sampled.cp_wr_ready,
                        past, STALLED_FILL));
       end
     endfunction
@@ -340,7 +365,7 @@ package dbc_bench_pkg;
       int version;
       bit write_now;
       write_now = 0;
-      if (bus.cp_wr_valid === 1'b1 && bus.cp_wr_ready === 1'b1) begin
+      if (bus.cp_wr_valid === 1'b1 && sampled.cp_wr_ready === 1'b1) begin
         if (ref_model.window_change_open && ref_model.hits(bus.cp_wr_addr) != ref_model.hits_next(bus.cp_wr_addr)) begin
           fail($sformatf("bench: write to %h meets a window change", bus.cp_wr_addr));
         end
@@ -354,7 +379,7 @@ package dbc_bench_pkg;
         last_write_edge = cycle;
         write_now = 1;
       end
-      if (bus.cp_draw_valid === 1'b1 && bus.cp_draw_ready === 1'b1) begin
+      if (bus.cp_draw_valid === 1'b1 && sampled.cp_draw_ready === 1'b1) begin
         ref_model.record_draw(bus.cp_draw_id, bus.cp_draw_dies, cycle, offered_grant_id);
         if (offered_epoch_kind != FLIP_NONE) begin
           ref_model.count_epoch(offered_epoch_kind);
@@ -380,7 +405,7 @@ package dbc_bench_pkg;
       string kind;
       restart_t kept [$];
 
-      version = unwrap(port_last[n] + 1, bus.tx_version[n]);
+      version = unwrap(port_last[n] + 1, sampled.tx_version[n]);
       port_quiet_since[n] = cycle;
 
       // Credits
@@ -463,11 +488,11 @@ package dbc_bench_pkg;
       if (replay && replay_flip_data.exists(key) && replay_flip_data[key]) begin
         data[1:0] = data[1:0] ^ 2'b11;
       end
-      if (bus.tx_data[n] !== data || bus.tx_mask[n] !== mask || bus.tx_addr[n] !== ref_model.delta_addr[slot]) begin
+      if (sampled.tx_data[n] !== data || sampled.tx_mask[n] !== mask || sampled.tx_addr[n] !== ref_model.delta_addr[slot]) begin
         kind = replay ? "replayed" : "new";
         fail($sformatf("die %0d %s version %0d differs (addr %h/%h, mask %h/%h, data[63:0] %h/%h)", n, kind,
-                       version, bus.tx_addr[n], ref_model.delta_addr[slot], bus.tx_mask[n], mask,
-                       bus.tx_data[n][63:0], data[63:0]));
+                       version, sampled.tx_addr[n], ref_model.delta_addr[slot], sampled.tx_mask[n], mask,
+                       sampled.tx_data[n][63:0], data[63:0]));
       end
 
       if (cycle >= rate_start && cycle < rate_start + rate_cycles) begin
@@ -584,13 +609,28 @@ package dbc_bench_pkg;
       end
     endfunction
 
-    // Drivers change inputs at the falling clk edge
+    // Outputs are sampled, and the inputs for the next edge set, at the falling clk edge
     function void on_clk_fall();
       if (stopped) begin
         return;
       end
+      sample_core();
       drive_command();
       drive_dies();
+    endfunction
+
+    function void sample_core();
+      sampled.cp_wr_ready = bus.cp_wr_ready;
+      sampled.cp_draw_ready = bus.cp_draw_ready;
+      sampled.disp_grant_valid = bus.disp_grant_valid;
+      sampled.disp_grant_id = bus.disp_grant_id;
+      for (int n = 0; n < DIES; n++) begin
+        sampled.tx_valid[n] = bus.tx_valid[n];
+        sampled.tx_data[n] = bus.tx_data[n];
+        sampled.tx_mask[n] = bus.tx_mask[n];
+        sampled.tx_addr[n] = bus.tx_addr[n];
+        sampled.tx_version[n] = bus.tx_version[n];
+      end
     endfunction
 
     function void drive_dies();
@@ -655,7 +695,7 @@ package dbc_bench_pkg;
               head_waits = ref_model.version < request.version - 1;
             end
           end else if (request.pair) begin
-            if (write_offered && bus.cp_wr_ready === 1'b1 && bus.cp_draw_ready === 1'b1) begin
+            if (write_offered && sampled.cp_wr_ready === 1'b1 && sampled.cp_draw_ready === 1'b1) begin
               offer_draw(request);
               void'(draw_script.pop_front());
             end
@@ -669,7 +709,7 @@ package dbc_bench_pkg;
           request.version = -1;
           request.pair = chance(pair_pct);
           request.epoch_kind = FLIP_NONE;
-          if (!request.pair || (write_offered && bus.cp_wr_ready === 1'b1 && bus.cp_draw_ready === 1'b1)) begin
+          if (!request.pair || (write_offered && sampled.cp_wr_ready === 1'b1 && sampled.cp_draw_ready === 1'b1)) begin
             offer_draw(request);
             draw_budget--;
           end
@@ -722,11 +762,17 @@ package dbc_bench_pkg;
       return 0;
     endfunction
 
+    function void on_pclk_fall();
+      apb_sampled.prdata = bus.apb_prdata;
+      apb_sampled.pready = bus.apb_pready;
+      apb_sampled.pslverr = bus.apb_pslverr;
+    endfunction
+
     // APB reset checks: no transfer ends while the slave is in reset
     function void on_pclk_rise();
       pclk_count = pclk_count + 1;
       if (pclk_count - apb_fall_pclk >= 4 && (!bus.presetn || pclk_count - apb_rise_pclk <= 3)) begin
-        if (bus.apb_pready !== 1'b0) begin
+        if (apb_sampled.pready !== 1'b0) begin
           fail("apb_pready high while the APB slave is in reset");
         end
       end
@@ -762,7 +808,8 @@ package dbc_bench_pkg;
       waited = 0;
       forever begin
         @(posedge bus.pclk);
-        if (bus.apb_pready === 1'b1) begin
+        // apb_pready as it was before this edge
+        if (apb_sampled.pready === 1'b1) begin
           break;
         end
         waited++;
@@ -771,8 +818,8 @@ package dbc_bench_pkg;
           break;
         end
       end
-      read_data = bus.apb_prdata;
-      error = bus.apb_pslverr;
+      read_data = apb_sampled.prdata;
+      error = apb_sampled.pslverr;
       #1.0;
       bus.apb_psel = 1'b0;
       bus.apb_penable = 1'b0;
@@ -1152,8 +1199,8 @@ package dbc_bench_pkg;
         script_draw(4'b0001 | (4'($urandom()) & 4'b1110));
       end
       step(200);
-      if (ref_model.draws.size() != DRAW_ENTRIES || bus.cp_draw_ready !== 1'b0) begin
-        fail($sformatf("%0d draws waiting with cp_draw_ready %b", ref_model.draws.size(), bus.cp_draw_ready));
+      if (ref_model.draws.size() != DRAW_ENTRIES || sampled.cp_draw_ready !== 1'b0) begin
+        fail($sformatf("%0d draws waiting with cp_draw_ready %b", ref_model.draws.size(), sampled.cp_draw_ready));
       end
       die_model[0].hold_acks = 0;
       wait_traffic();
@@ -1221,6 +1268,9 @@ package dbc_bench_pkg;
       end
       drain();
       stray_returns();
+
+      // Nothing was injected, so the replays counted no errors
+      check_counters();
 
       // Protocol model counterexamples, each from a core reset
       nak_at_replay_end(1);
@@ -1504,7 +1554,7 @@ package dbc_bench_pkg;
       if (die_model[3].received != CREDIT_LIMIT) begin
         fail($sformatf("die 3 got %0d deltas on 80 credits, expected %0d", die_model[3].received, CREDIT_LIMIT));
       end
-      if (bus.cp_wr_ready !== 1'b0) begin
+      if (sampled.cp_wr_ready !== 1'b0) begin
         fail("cp_wr_ready high with the broadcast stalled");
       end
       if (fifo_fill_seen != STALLED_FILL) begin
@@ -1827,6 +1877,12 @@ package dbc_bench_pkg;
       die_model[0].hold_credits = 1;
       write_script.push_back(16'($urandom()));
       script_draw(4'hF);
+
+      // Release early in a pclk cycle, so that the access below reaches the pins in the
+      // cycle in which rst_n rises
+      @(posedge bus.pclk);
+      #1.0;
+      step(1);
       core_reset_release(2);
 
       // An APB access in the first pclk cycle after rst_n rises still meets the core reset

@@ -1,4 +1,4 @@
-// Design ports as the Dampel-DBC testbench drives and samples them
+// Port values as the Dampel-DBC testbench drives and samples them
 interface dbc_tb_if (
   input logic clk,
   input logic pclk
