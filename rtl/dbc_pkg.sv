@@ -2,7 +2,7 @@
 package dbc_pkg;
 
   // Elastic-buffer depth, shared by the fan-out credit counters and every partition
-  localparam int ELASTIC_DEPTH = 4;
+  localparam int ELASTIC_DEPTH = 5;
 
   // Delta fields
   localparam int DATA_W = 256;
