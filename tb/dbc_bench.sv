@@ -1213,11 +1213,13 @@ package dbc_bench_pkg;
       power_on();
       configure(4'hF);
       prompt_dies(5, 3);
+      idle_nak_levels();
       for (int n = 0; n < DIES; n++) begin
         die_model[n].reject_per_mille = 25;
         die_model[n].repeat_per_mille = 150;
         die_model[n].spontaneous_per_mille = 4;
         die_model[n].stale_per_mille = 8;
+        die_model[n].idle_nak_per_mille = 100;
         die_model[n].credit_with_nak = 1;
       end
       traffic(1500, 85, 95, 150, 8, 20, 4'hF);
@@ -1375,6 +1377,58 @@ package dbc_bench_pkg;
       die.hold_credits = 0;
       wait_traffic();
       drain();
+    endtask
+
+    // NAK levels and arbitrary versions with rx_valid low, in traffic at full rate. The
+    // latency window stays open throughout, so a level taken as a NAK, which holds back
+    // the next send, fails the exact ingest latency check.
+    task idle_nak_levels();
+      int replayed [DIES];
+      int discarded [DIES];
+      int naks [DIES];
+      int sent [DIES];
+      int samples;
+      int expected;
+      for (int n = 0; n < DIES; n++) begin
+        replayed[n] = port_replay_count[n];
+        discarded[n] = die_model[n].discarded;
+        naks[n] = die_model[n].naks;
+        sent[n] = port_new_count[n];
+        die_model[n].idle_naks = 0;
+        die_model[n].idle_naks_outstanding = 0;
+        die_model[n].idle_nak_per_mille = 250;
+      end
+      samples = ingest_samples;
+      ingest_window_begin();
+      traffic(800, 100, 100, 80, 10, 25, 4'hF);
+      wait_traffic();
+      drain();
+      if (!ingest_window) begin
+        fail("bench: latency window closed during NAK levels without returns");
+      end
+      stop_ingest_window("NAK levels without returns done");
+
+      // Checks
+      expected = 0;
+      for (int n = 0; n < DIES; n++) begin
+        die_model[n].idle_nak_per_mille = 0;
+        expected += port_new_count[n] - sent[n];
+        $display("note [%s] die %0d: %0d NAK levels without a return, %0d with deltas outstanding", test_name, n,
+                 die_model[n].idle_naks, die_model[n].idle_naks_outstanding);
+        if (die_model[n].idle_naks_outstanding < 50) begin
+          fail($sformatf("bench: die %0d drove %0d NAK levels with deltas outstanding", n,
+                         die_model[n].idle_naks_outstanding));
+        end
+        if (port_replay_count[n] != replayed[n] || die_model[n].discarded != discarded[n]
+            || die_model[n].naks != naks[n]) begin
+          fail($sformatf("die %0d: %0d replayed, %0d discarded and %0d NAKs after NAK levels without returns", n,
+                         port_replay_count[n] - replayed[n], die_model[n].discarded - discarded[n],
+                         die_model[n].naks - naks[n]));
+        end
+      end
+      if (ingest_samples - samples != expected) begin
+        fail($sformatf("%0d of %0d deltas timed after NAK levels without returns", ingest_samples - samples, expected));
+      end
     endtask
 
     // A NAK used at the edge that issues the last replay read; the NAK comes offset edges after a credit

@@ -19,6 +19,7 @@ package dbc_die_model_pkg;
     int repeat_per_mille;
     int spontaneous_per_mille;
     int stale_per_mille;
+    int idle_nak_per_mille;
     bit credit_with_nak;
     bit reject_next;
     bit nak_now;
@@ -56,6 +57,8 @@ package dbc_die_model_pkg;
     int naks;
     int stale_returns;
     int credits_returned;
+    int idle_naks;
+    int idle_naks_outstanding;
 
     function new(int index);
       this.index = index;
@@ -75,6 +78,7 @@ package dbc_die_model_pkg;
       repeat_per_mille = 0;
       spontaneous_per_mille = 0;
       stale_per_mille = 0;
+      idle_nak_per_mille = 0;
       credit_with_nak = 0;
       reject_next = 0;
       nak_now = 0;
@@ -124,6 +128,8 @@ package dbc_die_model_pkg;
       naks = 0;
       stale_returns = 0;
       credits_returned = 0;
+      idle_naks = 0;
+      idle_naks_outstanding = 0;
     endfunction
 
     // A delta on the port; returns 1 when the die takes it into its stream
@@ -210,6 +216,18 @@ package dbc_die_model_pkg;
         ack_due = -1;
       end
 
+      // Levels without a return
+      if (!rx_valid && idle_nak_per_mille > 0) begin
+        rx_version = 16'($urandom());
+        rx_nak = chance_per_mille(idle_nak_per_mille);
+        if (rx_nak) begin
+          idle_naks++;
+          if (newest_seen > reported) begin
+            idle_naks_outstanding++;
+          end
+        end
+      end
+
       // Credit
       if (next_edge >= credit_start && initial_left > 0) begin
         credit = 1'b1;
@@ -219,7 +237,7 @@ package dbc_die_model_pkg;
           credit = 1'b1;
           void'(credit_due.pop_front());
         end
-      end else if (credit_due.size() > 0 && credit_with_nak && rx_nak) begin
+      end else if (credit_due.size() > 0 && credit_with_nak && rx_valid && rx_nak) begin
         credit = 1'b1;
         void'(credit_due.pop_front());
       end else if (credit_due.size() > 0 && !hold_credits && credit_due[0] <= next_edge) begin
