@@ -1,0 +1,408 @@
+# Top floorplan: outline from the partition, four partitions around the
+# spine, west-column macros, keep-out, pins, rows and taps
+source flow/scripts/setup.tcl
+read_stage_db $::env(DBC_SYNTH_ODB)
+read_constraints $::env(DBC_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc dbu { value } {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns { value } {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Largest value up to limit that lies on the grid at the given phase
+proc snap_down { limit pitch phase } {
+  set remainder [expr {($limit - $phase) % $pitch}]
+  return [expr {$limit - $remainder}]
+}
+
+# Outline. The partition pins sit on M4 and M5 tracks of 0.048 um, so every
+# partition origin is moved down onto that grid, which keeps each channel at
+# or under its 10 um. A mirrored partition's pins count from its far edge.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "dbc_die_port"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 4} {
+  error "floorplan: expected four dbc_die_port instances, found [llength $partitions]"
+}
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [$partition_master getWidth]
+set partition_height [$partition_master getHeight]
+
+set track [dbu 0.048]
+set track_offset [dbu 0.012]
+set west_column [dbu 72.0]
+set east_strip [dbu 34.0]
+set channel [dbu 10.0]
+set margin [dbu 0.54]
+set keepout [dbu 30.0]
+
+set west_x [snap_down $west_column $track 0]
+set east_x [snap_down [expr {$west_x + $partition_width + $channel}] $track 0]
+set south_phase [expr {(2 * $track_offset - $partition_height) % $track}]
+set south_y [snap_down $channel $track $south_phase]
+set north_y [snap_down [expr {$south_y + $partition_height + $channel}] $track 0]
+set die_width [expr {$east_x + $partition_width + $east_strip}]
+set die_height [expr {$north_y + $partition_height}]
+
+puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um" \
+  [microns $partition_width] [microns $partition_height] [microns $die_width] [microns $die_height]]
+puts [format "floorplan: south channel %.3f um, spine %.3f um, middle channel %.3f um, west column %.3f um, east strip %.3f um" \
+  [microns $south_y] [microns [expr {$north_y - $south_y - $partition_height}]] \
+  [microns [expr {$east_x - $west_x - $partition_width}]] [microns $west_x] [microns $east_strip]]
+
+initialize_floorplan -die_area "0 0 [microns $die_width] [microns $die_height]" \
+  -core_area "[microns $margin] [microns $margin] [microns [expr {$die_width - $margin}]] [microns [expr {$die_height - $margin}]]" \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_level_layers
+
+# Partitions: dies 0 and 1 north, flush with the north edge, dies 2 and 3
+# south, mirrored about the x axis so that their spine edges face the spine
+set places [list \
+  u_die_port0 $west_x $north_y R0 \
+  u_die_port1 $east_x $north_y R0 \
+  u_die_port2 $west_x $south_y MX \
+  u_die_port3 $east_x $south_y MX]
+foreach {name x y orient} $places {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "floorplan: no partition instance $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# West-column macros. The six ingest FIFO macros stand in two stacks of
+# three, mirrored so that their pins face a 14 um channel between the stacks,
+# east of the ingest logic and west of the fan-out at the spine mouth. The
+# epoch table sits low in the column, beside the draw and grant pins, with
+# its pins facing east.
+set fifo_macros {}
+set epoch_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_64x64 { lappend fifo_macros [$inst getName] }
+    fakeregfile_32x46 { lappend epoch_macros [$inst getName] }
+  }
+}
+if {[llength $fifo_macros] != 6 || [llength $epoch_macros] != 1} {
+  error "floorplan: expected six fakeregfile_64x64 and one fakeregfile_32x46"
+}
+
+set fifo_width [dbu 8.36]
+set fifo_height [dbu 28.0]
+set fifo_channel [dbu 14.0]
+set fifo_east [dbu 56.0]
+set fifo_west_x [snap_down [expr {$fifo_east - 2 * $fifo_width - $fifo_channel}] $track 0]
+set fifo_east_x [expr {$fifo_west_x + $fifo_width + $fifo_channel}]
+set spine_middle [expr {($south_y + $partition_height + $north_y) / 2}]
+set fifo_bottom [snap_down [expr {$spine_middle - 3 * $fifo_height / 2}] $track 0]
+set index 0
+foreach name [lsort -dictionary $fifo_macros] {
+  set inst [$block findInst $name]
+  set row [expr {$index / 2}]
+  set y [expr {$fifo_bottom + $row * $fifo_height}]
+  if {$index % 2 == 0} {
+    $inst setOrient MY
+    $inst setLocation $fifo_west_x $y
+  } else {
+    $inst setOrient R0
+    $inst setLocation $fifo_east_x $y
+  }
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+set epoch [$block findInst [lindex $epoch_macros 0]]
+$epoch setOrient MY
+$epoch setLocation [snap_down [dbu 8.0] $track 0] [snap_down [dbu 14.0] $track 0]
+$epoch setPlacementStatus FIRM
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+
+# Keep-out for the process monitor and thermal sensor: no cells, and no
+# routing on M1 to M7
+set keepout_box [list [expr {$die_width - $keepout}] [expr {$die_height - $keepout}] $die_width $die_height]
+set keepout_blockage [odb::dbBlockage_create $block {*}$keepout_box]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout_box
+}
+
+# The spine carries the bus alone, so it gets no cells and no rows, its
+# crossing with the middle channel included. Rows there would put rails and
+# straps across the bus where all of it has to pass.
+set spine_low [expr {$south_y + $partition_height}]
+set spine_blockages [list [list $west_x $spine_low [expr {$east_x + $partition_width}] $north_y]]
+foreach box $spine_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# Rows that cross the keep-out or the spine are cut back to their edges
+proc cut_rows_at { box } {
+  lassign $box x0 y0 x1 y1
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$row_box xMin]
+    set row_y [$row_box yMin]
+    set row_end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+cut_rows_at $keepout_box
+foreach box $spine_blockages {
+  cut_rows_at $box
+}
+
+# Pins. West: command processor, dispatch, clock and reset. North and south:
+# each die's pins straight across from its partition's pins, on the next
+# M5 track free of the top's straps. East: APB and scan, below the keep-out.
+proc bus { name width } {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+set strap_offset [expr {$margin + [dbu $grid_m5_offset]}]
+set strap_pitch [dbu $grid_m5_pitch]
+set strap_span [dbu [expr {2 * $grid_m5_width + $grid_m5_spacing}]]
+set pin_clearance [dbu 0.06]
+
+proc m5_track_free { x } {
+  set phase [expr {($x - $::strap_offset) % $::strap_pitch}]
+  return [expr {$phase > $::strap_span + $::pin_clearance && $phase < $::strap_pitch - $::pin_clearance}]
+}
+
+proc place_edge_pin { name edge position } {
+  set location_um [microns $position]
+  switch $edge {
+    west { place_pin -pin_name $name -layer M4 -location "0 $location_um" -pin_size {0.192 0.024} -force_to_die_boundary }
+    east { place_pin -pin_name $name -layer M4 -location "[microns $::die_width] $location_um" -pin_size {0.192 0.024} -force_to_die_boundary }
+    north { place_pin -pin_name $name -layer M5 -location "$location_um [microns $::die_height]" -pin_size {0.024 0.192} -force_to_die_boundary }
+    south { place_pin -pin_name $name -layer M5 -location "$location_um 0" -pin_size {0.024 0.192} -force_to_die_boundary }
+  }
+}
+
+# Even spread on the M4 tracks of a west or east span, in the given order
+# from the first end to the second
+proc spread_pins { names edge from to } {
+  set step [expr {double($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set target [expr {$from + ($index + 0.5) * $step}]
+    set track [expr {int(round(($target - $::track_offset) / double($::track)))}]
+    place_edge_pin $name $edge [expr {$::track_offset + $track * $::track}]
+    incr index
+  }
+}
+
+set west_pins [concat cp_wr_valid cp_wr_ready [bus cp_wr_addr 16] [bus cp_wr_mask 32] [bus cp_wr_data 256] \
+  clk rst_n cp_draw_valid cp_draw_ready [bus cp_draw_id 16] [bus cp_draw_dies 4] \
+  disp_grant_valid [bus disp_grant_id 16]]
+spread_pins $west_pins west [expr {$die_height - [dbu 2.0]}] [dbu 2.0]
+
+# APB and scan keep to the foot of the east edge, so that their nets run
+# west along the south channel and stay out of the spine
+set east_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
+  [bus apb_prdata 32] apb_pready apb_pslverr scan_en test_mode [bus scan_in 18] [bus scan_out 48]]
+spread_pins $east_pins east [dbu 2.0] [dbu 40.0]
+
+# Die pins follow the partition pins of the same name
+foreach {name x y orient} $places {
+  set die [string index $name end]
+  set edge [expr {$orient == "R0" ? "north" : "south"}]
+  set inst [$block findInst $name]
+  set used {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match die_* $pin_name]} {
+      continue
+    }
+    set port "die${die}_[string range $pin_name 4 end]"
+    if {[$block findBTerm $port] == "NULL"} {
+      error "floorplan: no top port $port for $name/$pin_name"
+    }
+    set box [$iterm getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set slot [expr {int(round(($center - $track_offset) / double($track)))}]
+    while {![m5_track_free [expr {$track_offset + $slot * $track}]] || [dict exists $used $slot]} {
+      incr slot
+    }
+    dict set used $slot 1
+    place_edge_pin $port $edge [expr {$track_offset + $slot * $track}]
+  }
+}
+
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$term getFirstPinPlacementStatus] == "NONE"} {
+    error "floorplan: pin [$term getName] has no place"
+  }
+}
+
+# Top logic in the west column. Everywhere else the rows take buffers only
+# (soft blockages), so that the channels and the east strip hold just the
+# repeaters and the pin buffers, and no net of the top's own logic has to
+# cross the partitions.
+set buffer_only [list \
+  [list [expr {$west_x + $partition_width}] 0 $east_x $die_height] \
+  [list $west_x 0 [expr {$die_width - $east_strip}] $south_y] \
+  [list [expr {$die_width - $east_strip}] 0 $die_width [lindex $keepout_box 1]]]
+foreach box $buffer_only {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
+# Rows around the macros, then taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+# Route plan for the eastern partitions' returns, enables and reset. They
+# leave at the west end of their spine edge, and the router would take them
+# along the spine, which the bus fills. A buffer on each, fixed at the foot
+# of the middle channel, takes them down that channel and west along the
+# south channel instead. The buffers are FIRM, and buffer removal before
+# global placement leaves fixed buffers alone.
+set planned_pins {^(rst_n|spine_enable|spine_err_inject|spine_ack_valid|spine_ack_version|spine_err_corrected|spine_err_uncorrected)(\[|$)}
+foreach name {u_die_port1 u_die_port3} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![regexp $planned_pins $pin]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] == "OUTPUT"} {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -buffer_name route_plan
+    } else {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list "$name/$pin"] -buffer_name route_plan
+    }
+  }
+}
+
+# Slots at the foot of the middle channel, from the centre outwards and row
+# by row from the south edge up. A slot is 40 sites (2.16 um) and the buffer
+# starts 10 sites in, so that timing repair can size it up to BUFx24 (30
+# sites) without an overlap.
+set foot_x [expr {($west_x + $partition_width + $east_x) / 2}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set foot_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $south_y && [$box xMin] < $foot_x && [$box xMax] > $foot_x} {
+    lappend foot_rows [list [$box yMin] $row]
+  }
+}
+set foot_rows [lsort -integer -index 0 $foot_rows]
+set planned 0
+foreach inst [$block getInsts] {
+  if {![string match route_plan* [$inst getName]]} {
+    continue
+  }
+  set placed 0
+  foreach entry $foot_rows {
+    lassign $entry row_y row
+    set site_width [[$row getSite] getWidth]
+    set slot [expr {40 * $site_width}]
+    set origin [[$row getBBox] xMin]
+    set centre [expr {$origin + (($foot_x - $origin) / $site_width) * $site_width - $slot / 2}]
+    set taken [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+    for {set step 0} {$step < 5 && !$placed} {incr step} {
+      set x [expr {$centre + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $slot}]
+      set free 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $slot > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$x + 10 * $site_width}] $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend occupied $row_y [list $x [expr {$x + $slot}]]
+        set placed 1
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "floorplan: no slot for [$inst getName] at the foot of the middle channel"
+  }
+  incr planned
+}
+puts "floorplan: $planned route-plan buffers at the foot of the middle channel"
+
+# Macros inside the die and apart, none in the keep-out
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "floorplan: [$inst getName] lies outside the die"
+  }
+  if {[$box xMax] > [lindex $keepout_box 0] && [$box yMax] > [lindex $keepout_box 1]} {
+    error "floorplan: [$inst getName] enters the keep-out"
+  }
+  foreach other $macros {
+    if {$other == $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+write_db $::env(DBC_OUTPUT)

@@ -1,0 +1,73 @@
+# Top power grid: M1 and M2 rails with M5 and M6 straps where the top has
+# rows, M7 straps over everything tied to the partitions' M6 pins, and an
+# M8 and M9 mesh
+source flow/scripts/setup.tcl
+read_stage_db $::env(DBC_INPUT)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The deck wants V6 and V8 cuts further apart than pdngen sets them
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+  -pitch $grid_m5_pitch -offset $grid_m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dbc_die_port -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Register files: M5 straps over their M4 supply pins
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
+  -halo {2 2 2 2}
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+# The spine stays clear of straps on the layers of the bus. Obstructions
+# over the strip between the northern and the southern partitions, from
+# the west column to the east strip, keep pdngen out, and are removed once
+# the grid is built.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set north_west [[$block findInst u_die_port0] getBBox]
+set north_east [[$block findInst u_die_port1] getBBox]
+set south_west [[$block findInst u_die_port2] getBBox]
+set spine_obstructions {}
+foreach layer {M5 M6} {
+  lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [$north_west xMin] [$south_west yMax] [$north_east xMax] [$north_west yMin]]
+}
+
+pdngen
+
+foreach obstruction $spine_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Every supply pin on its net, every instance reached by the grid
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      error "pdn: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "pdn: $net has unconnected parts"
+  }
+}
+
+write_db $::env(DBC_OUTPUT)
