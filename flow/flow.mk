@@ -140,6 +140,7 @@ ci-top-netlist:
 	  flow/scripts/run_synth.sh $(TOP_CI) build/flow_ci/results/asap7/dbc_top/base $(call orfs,build/flow_ci) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/dbc_top/config.mk DBC_SDC=$(CURDIR)/$(TOP_SDC) DBC_RTL="$(TOP_CI_RTL)" \
 	  clean_synth $(CURDIR)/build/flow_ci/results/asap7/dbc_top/base/1_2_yosys.v >&2
+	@python3 flow/scripts/strip_block_parameters.py $(TOP_CI)/synth.v dbc_die_port
 	@echo $(TOP_CI)/synth.v
 
 # Top

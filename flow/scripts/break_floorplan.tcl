@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 set box [$macro getBBox]
+$macro setPlacementStatus PLACED
 $macro setOrient R0
 $macro setLocation [expr {[$box xMin] + $dbu}] [$box yMin]
 
