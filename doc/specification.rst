@@ -484,6 +484,28 @@ Floorplan
 The figures below are the plan's. They are recomputed from the first
 synthesis, and the results are kept in the run records.
 
+Sizes from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the partition at ``ELASTIC_DEPTH`` = 4 counted 10,486
+cells, 2,571 of them flip-flops, against the plan's 21,000 and 3,800. Each
+depth step adds one 360-bit entry, about 360 cells, so no accepted depth comes
+near the plan. We set the depth to 5, the setting nearest 21,000 and above the
+three-cycle credit loop, and the partition then synthesizes to 10,372 cells
+(2,934 flip-flops). The top's own logic synthesizes to 10,118 standard cells
+against the plan's 14,000. The whole block is therefore about 52,000 placed
+cells, not 98,000. Nothing was added to reach a size.
+
+At depth 5 the partition's cells take 1,969 um2 once scan flip-flops are
+counted, and the macros 4,213 um2. At 52% that asks for a 1.6:1 core narrower
+than the macro row needs, so the row sets the width: 100.32 um of macros and
+three 14 um channels give a core of 142.344 x 83.700 um (51.9%, 1.70:1) and a
+die of 143.424 x 84.780 um with a margin of two rows. The top then measures
+402.832 x 189.516 um (2.13:1), with a west column of 72 um, an east strip of
+34 um, a south channel of 9.996 um, a spine of 9.960 um and a middle channel
+of 9.984 um. The spine's 9.96 um hold 621 tracks on M2, M4 and M6, or 465
+after the 25% reserve.
+
 Partition
 ~~~~~~~~~
 

@@ -36,18 +36,22 @@ define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_
 add_pdn_connect -grid regfiles -layers {M4 M5}
 
 # The spine stays clear of straps on the layers of the bus. Obstructions
-# over the strip between the northern and the southern partitions, from
-# the west column to the east strip, keep pdngen out, and are removed once
-# the grid is built.
+# keep pdngen out, and are removed once the grid is built: M6 over the
+# whole strip between the northern and southern partitions, and M5 beside
+# the partitions. In the crossing with the middle channel the M5 straps
+# run on, since they join that channel's halves and cross the bus.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set north_west [[$block findInst u_die_port0] getBBox]
 set north_east [[$block findInst u_die_port1] getBBox]
 set south_west [[$block findInst u_die_port2] getBBox]
-set spine_obstructions {}
-foreach layer {M5 M6} {
-  lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [$north_west xMin] [$south_west yMax] [$north_east xMax] [$north_west yMin]]
+set spine_low [$south_west yMax]
+set spine_high [$north_west yMin]
+set spine_obstructions [list [odb::dbObstruction_create $block [$tech findLayer M6] \
+  [$north_west xMin] $spine_low [$north_east xMax] $spine_high]]
+foreach partition [list $north_west $north_east] {
+  lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer M5] \
+    [$partition xMin] $spine_low [$partition xMax] $spine_high]
 }
 
 pdngen
