@@ -3,13 +3,13 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_JOBS ?= 4
 
-.PHONY: help model bench bench-die-port mutants early ci signoff clean
+.PHONY: help model bench mutants ci clean
 
 help:
 	@echo "make model      protocol models (rumur, outside CI)"
 	@echo "make bench      testbench on the RTL through signoff (both levels)"
 	@echo "make ci         what CI runs: lock, design, bench and mutants, the partition through global placement, early sign-off, floorplan checks"
-	@echo "make signoff    every level from a clean checkout through the flow and the full sign-off"
+	@echo "make groute-top the partition through placement, then the top through one global route"
 
 model:
 	sh model/run.sh

@@ -69,12 +69,12 @@ sign-off mode does. Figures that rest on the SRAM views are estimates.
    * - ``top-place-d5``
      - top
      - placement
-     - +0.143
+     - +0.166
      - 0
      - not judged (ideal clock)
      - \-
      - not run
-     - 11,164 cells, die 402.832 x 189.516 um
+     - 12,215 cells, die 402.832 x 189.516 um
    * - ``top-groute-d5``
      - top
      - global route
@@ -85,10 +85,16 @@ sign-off mode does. Figures that rest on the SRAM views are estimates.
      - not run
      - \-
 
-With the flow SDC the top reads -0.239 ns at placement. Those paths run from
+With the flow SDC the top reads -0.257 ns at placement. Those paths run from
 ``scan_en`` into the partitions' scan enables, which only the ``shift`` mode
 times, at 10 ns. The SLVT share after placement is 13.4% in the partition and
-9.6% at the top, against a limit of 32%.
+8.7% at the top, against a limit of 32%.
+
+The ``top-groute-d5`` figures come from a run made during the revision of
+the top's floorplan and grid scripts, between commits 0dfa35d and 583c06d; the
+committed scripts have not been globally routed to the end yet. The overflow
+lies at the north die edge, above the northern partitions' die pins, and none
+is in the spine.
 
 The partition records are ``die_port_synthesis``, ``die_port_floorplan`` and
 ``die_port_placement``; the top's are ``top_floorplan`` and the global-route
