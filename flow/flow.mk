@@ -94,7 +94,8 @@ image-die-port: place-die-port
 	@$(STAGE) $(DIE)/image.key $(DIE)/place.key flow/scripts/save_image.tcl flow/scripts/save_image_view.tcl -- \
 	  $(call image,$(DIE)/place.odb,runs/images/dbc_die_port_place.png,image-die-port)
 
-# Partition views for the top, one session a corner
+# Partition views for the top, one session a corner. The top's flow reads
+# the slow and fast views, and sign-off the typical one as well.
 abstract-die-port: place-die-port
 	@$(STAGE) $(DIE)/abstract_slow.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/dbc_die_port_slow.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
@@ -102,6 +103,9 @@ abstract-die-port: place-die-port
 	@$(STAGE) $(DIE)/abstract_fast.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/dbc_die_port_fast.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
 	  DBC_CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl
+	@$(STAGE) $(DIE)/abstract_typical.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	  $(RUN) $(DIE)/dbc_die_port_typ.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
+	  DBC_CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI: the partition through global placement, its floorplan check, and a
 # top netlist with the partition as a black box for the early constraint check

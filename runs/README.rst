@@ -69,32 +69,34 @@ sign-off mode does. Figures that rest on the SRAM views are estimates.
    * - ``top-place-d5``
      - top
      - placement
-     - +0.166
+     - +0.190
      - 0
      - not judged (ideal clock)
      - \-
      - not run
-     - 12,215 cells, die 402.832 x 189.516 um
+     - 11,159 cells, die 402.832 x 189.516 um
    * - ``top-groute-d5``
      - top
      - global route
-     - -0.849 (flow SDC)
-     - not run in ``func``
+     - -0.734
+     - see record
      - \-
-     - 283 (spine 0)
+     - 277 (spine 0)
      - not run
      - \-
 
-With the flow SDC the top reads -0.257 ns at placement. Those paths run from
+With the flow SDC the top reads -0.232 ns at placement and -0.947 ns at global route. Those paths run from
 ``scan_en`` into the partitions' scan enables, which only the ``shift`` mode
 times, at 10 ns. The SLVT share after placement is 13.4% in the partition and
-8.7% at the top, against a limit of 32%.
+9.6% at the top, against a limit of 32%.
 
-The ``top-groute-d5`` figures come from a run made during the revision of
-the top's floorplan and grid scripts, between commits 0dfa35d and 583c06d; the
-committed scripts have not been globally routed to the end yet. The overflow
-lies at the north die edge, above the northern partitions' die pins, and none
-is in the spine.
+At global route the top misses ``func`` by 0.734 ns on the spine bus to the
+eastern partitions: placement sized those drivers against a straight-line
+estimate, and the routed wires run round the partitions. A timing repair on
+global-route parasitics and a repeater plan for the eastern half come next
+(``top_global_route`` record). The overflow lies at the north die edge, where
+each top die pin meets its partition's pin, and none is in the spine. The full
+run list is in ``table.rst``.
 
 The partition records are ``die_port_synthesis``, ``die_port_floorplan`` and
 ``die_port_placement``; the top's are ``top_floorplan`` and the global-route

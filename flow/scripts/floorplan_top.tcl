@@ -294,110 +294,12 @@ foreach box $buffer_only {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
-# Route plan. Buffers fixed by the floorplan decide which way the spine's
-# nets run, since the placer's wire estimate ignores the partitions and the
-# router then finds its own way round them. Each buffer takes a slot of 20
-# sites (1.08 um) and starts two sites in, so that timing repair can size it
-# up to BUFx12f without an overlap. Slots fill the rows of a box from the row
-# nearest a given height, and each row from its east end.
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-
-proc place_in_slots { insts x0 y0 x1 y1 centre_y } {
-  set rows {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-      lappend rows [list [expr {abs([$box yMin] - $centre_y)}] $row]
-    }
-  }
-  set rows [lsort -integer -index 0 $rows]
-  foreach inst $insts {
-    set placed 0
-    foreach entry $rows {
-      set row [lindex $entry 1]
-      set row_box [$row getBBox]
-      set row_y [$row_box yMin]
-      set site_width [[$row getSite] getWidth]
-      set slot [expr {20 * $site_width}]
-      set origin [$row_box xMin]
-      set taken [expr {[dict exists $::occupied $row_y] ? [dict get $::occupied $row_y] : {}}]
-      set x [expr {$origin + (min($x1, [$row_box xMax]) - $origin - $slot) / $site_width * $site_width}]
-      while {!$placed && $x >= max($x0, $origin)} {
-        set free 1
-        foreach span $taken {
-          if {$x < [lindex $span 1] && $x + $slot > [lindex $span 0]} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          $inst setOrient [$row getOrient]
-          $inst setLocation [expr {$x + 2 * $site_width}] $row_y
-          $inst setPlacementStatus FIRM
-          dict lappend ::occupied $row_y [list $x [expr {$x + $slot}]]
-          set placed 1
-        }
-        set x [expr {$x - $slot}]
-      }
-      if {$placed} {
-        break
-      }
-    }
-    if {!$placed} {
-      error "floorplan: no slot for [$inst getName]"
-    }
-  }
-}
-
-proc new_buffers { prefix } {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${prefix}* [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-# The bus leaves from the mouth of the spine. One buffer for each bit of
-# spine_delta drives the four partitions' pins, and one for each valid and
-# credit, all in the west column's rows beside the spine, so that every bus
-# net starts level with the spine and runs straight along it.
-set bus_pins {^(spine_delta\[|spine_valid$|spine_credit$)}
-set bus_nets [dict create]
-foreach name $partitions {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] != "NULL" && [regexp $bus_pins [[$iterm getMTerm] getName]]} {
-      dict lappend bus_nets [[$iterm getNet] getName] $iterm
-    }
-  }
-}
-dict for {net iterms} $bus_nets {
-  if {[[lindex $iterms 0] getIoType] == "OUTPUT"} {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -buffer_name spine_driver
-  } else {
-    set loads {}
-    foreach iterm $iterms {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name spine_driver
-  }
-}
-set spine_centre [expr {($south_y + $partition_height + $north_y) / 2}]
-set drivers [new_buffers spine_driver]
-place_in_slots $drivers [expr {$fifo_east_x + $fifo_width + [dbu 2.0]}] 0 [expr {$west_x - [dbu 2.0]}] $die_height $spine_centre
-puts "floorplan: [llength $drivers] bus drivers at the mouth of the spine"
-
-# The eastern partitions' returns, enables and reset leave at the west end
-# of their spine edge. A buffer on each, fixed at the foot of the middle
-# channel, takes them down that channel and west along the south channel,
-# as planned, and leaves the spine to the bus.
+# Route plan for the eastern partitions' returns, enables and reset. They
+# leave at the west end of their spine edge, and the router would take them
+# along the spine, which the bus fills. A buffer on each, fixed at the foot
+# of the middle channel, takes them down that channel and west along the
+# south channel, as planned. The placer's wire estimate ignores the
+# partitions, so only a fixed buffer settles the way such a net runs.
 set planned_pins {^(rst_n|spine_enable|spine_err_inject|spine_ack_valid|spine_ack_version|spine_err_corrected|spine_err_uncorrected)(\[|$)}
 foreach name {u_die_port1 u_die_port3} {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -413,10 +315,67 @@ foreach name {u_die_port1 u_die_port3} {
     }
   }
 }
-set middle_x0 [expr {$west_x + $partition_width}]
-set returns [new_buffers route_plan]
-place_in_slots $returns $middle_x0 0 $east_x $south_y 0
-puts "floorplan: [llength $returns] return and control buffers at the foot of the middle channel"
+
+# Each buffer takes a slot of 20 sites (1.08 um) in the middle channel's
+# width of the south channel, row by row from the south edge and each row
+# from its east end. It starts two sites into the slot, so that timing
+# repair can size it up to BUFx12f without an overlap.
+set foot_x0 [expr {$west_x + $partition_width}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set foot_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $south_y && [$box xMin] < $east_x && [$box xMax] > $foot_x0} {
+    lappend foot_rows [list [$box yMin] $row]
+  }
+}
+set foot_rows [lsort -integer -index 0 $foot_rows]
+set planned 0
+foreach inst [$block getInsts] {
+  if {![string match route_plan* [$inst getName]]} {
+    continue
+  }
+  set placed 0
+  foreach entry $foot_rows {
+    lassign $entry row_y row
+    set site_width [[$row getSite] getWidth]
+    set slot [expr {20 * $site_width}]
+    set origin [[$row getBBox] xMin]
+    set taken [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+    set x [expr {$origin + ($east_x - $origin - $slot) / $site_width * $site_width}]
+    while {!$placed && $x >= $foot_x0} {
+      set free 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $slot > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$x + 2 * $site_width}] $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend occupied $row_y [list $x [expr {$x + $slot}]]
+        set placed 1
+      }
+      set x [expr {$x - $slot}]
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    error "floorplan: no slot for [$inst getName] at the foot of the middle channel"
+  }
+  incr planned
+}
+puts "floorplan: $planned return and control buffers at the foot of the middle channel"
 
 # Macros inside the die and apart, none in the keep-out
 set die [$block getDieArea]

@@ -10,7 +10,7 @@ set corners {slow fast}
 if {[info exists ::env(DBC_CORNERS)]} {
   set corners $::env(DBC_CORNERS)
 }
-set corner_process {slow SS fast FF}
+set corner_process {slow SS fast FF typical TT}
 define_corners {*}$corners
 foreach vt {LVT SLVT} {
   foreach corner $corners {

@@ -31,21 +31,20 @@ routing, GDS and the full `signoff run` come next.
 | grant latency | at most 7 cycles | 5 | bench | met |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | mutants, top | met |
 | partition setup slack, placed, `func`, slow | at least -0.047 ns | +0.073 ns, TNS 0 | `die-place-d5` | met |
-| top setup slack, placed, `func`, slow | at least -0.047 ns | +0.166 ns, TNS 0 | `top-place-d5` | met |
+| top setup slack, placed, `func`, slow | at least -0.047 ns | +0.190 ns, TNS 0 | `top-place-d5` | met |
+| top setup slack, global route, `func`, slow | at least -0.047 ns | -0.734 ns, eastern spine bus wires | `top-groute-d5` | open |
 | partition utilization | 52% | 51.9% at the floorplan, 53% placed | `die-place-d5` | met |
 | top channels | at most 10 um | 10.0 / 9.96 / 9.98 um | `top-place-d5` | met |
-| SLVT share | at most 32% | 13.4% partition, 8.7% top | placement runs | met |
+| SLVT share | at most 32% | 13.4% partition, 9.6% top | placement runs | met |
 | top spine overflow (R11) | 0 | 0 (59% and 35% of the tracks) | `top-groute-d5` | met |
-| top global-route overflow | 0 | 283, at the north die edge | `top-groute-d5` | open |
+| top global-route overflow | 0 | 277, at the north die edge | `top-groute-d5` | open |
 | scan chains at most 500 flip-flops | 500 | not stitched yet | | open |
 | static IR drop, DRC, LVS, routed timing | see limits | not run yet | | open |
 
 Figures from the flow come from the runs named, all with `ELASTIC_DEPTH` = 5.
-The partition runs and the top's placement were made with the flow as
-committed in 583c06d. The top's global route was made while the top's
-floorplan and grid scripts were being revised, between 0dfa35d and 583c06d,
-and the committed scripts have not been globally routed to the end yet. The
-bench and mutant figures are from 583c06d's RTL and testbench. The SRAM views
+The flow figures come from the flow as committed with the run table
+(`runs/table.rst`), and the bench and mutant figures from the same RTL and
+testbench. The SRAM views
 are typical-only fakes derated by 10%, so every timing and power figure that
 rests on them is an estimate.
 
