@@ -29,3 +29,5 @@ clean:
 	rm -rf build/*
 
 -include flow/flow.mk
+-include scripts/sim.mk
+-include scripts/checks.mk

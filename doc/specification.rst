@@ -559,8 +559,71 @@ The IR-drop limit of 2% is shared as 0.5% in the partition and 1.5% in the top.
 SRAM power is estimated at 2.0 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW for
 the 32x46, and every figure that rests on the SRAM views is an estimate.
 
+The top's mesh is fed from a staggered array of supply bumps. Each rail has a
+bump at every second crossing of its own M8 and M9 straps, so a rail's bumps
+stand 43.2 um apart in both directions, and each VSS bump sits in the middle of
+four VDD bumps (30.5 um to its nearest neighbour). Bumps keep 8 um from the die
+edge. A bump is taken as a 16 um pad that feeds the M9 strap under it at three
+points, 7.2 um apart. On the 402.8 x 189.5 um die this gives 36 VDD and 36 VSS
+bumps. Sign-off reads the same points as the top's power sources, which
+``flow/scripts/bump_sources.tcl`` writes from the routed grid.
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+
+   * - rail
+     - M9 straps (x)
+     - M8 straps (y)
+     - bumps
+   * - VDD
+     - every second VDD strap from x = 29.34 um
+     - every second VDD strap from the first 8 um inside the die
+     - 36
+   * - VSS
+     - every second VSS strap, between the VDD columns
+     - every second VSS strap, between the VDD rows
+     - 36
+
 Scan uses ``SDFHx*`` flip-flops, swapped in and stitched by our own scripts,
 with at most 500 flip-flops a chain, one clock domain a chain, and no chain
 ending on a synchronizer's first stage. Each partition has ten chains on
 ``scan_in[9:0]``, shared by broadcast among the four partitions, and its own
 ten scan outputs.
+
+Chains are stitched after global placement. A domain's flip-flops are cut by
+height into bands of equal count, one band a chain, and each chain runs west
+along the upper half of its band and back east along the lower half, so that
+it starts and ends near the scan pins on the east edge. A buffer stands at each
+scan pin. The top's own chains follow the partitions' thirty scan outputs.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan_in
+     - scan_out
+     - clock
+   * - ``dbc_die_port``
+     - 10
+     - ``scan_in[9:0]``
+     - ``scan_out[9:0]``
+     - ``clk``
+   * - ``dbc_top``, partition N
+     - 10
+     - ``scan_in[9:0]`` (shared)
+     - ``scan_out[10N+9:10N]``
+     - ``clk``
+   * - ``dbc_top``, own logic
+     - 7
+     - ``scan_in[16:10]``
+     - ``scan_out[46:40]``
+     - ``clk``
+   * - ``dbc_top``, APB
+     - 1
+     - ``scan_in[17]``
+     - ``scan_out[47]``
+     - ``pclk``
+
+SDFH has only an inverting output, so the shifted data inverts at every
+flip-flop of a chain.

@@ -50,7 +50,13 @@ check-withdrawn-selftest:
 	fi
 	@rm -rf build/selftest/withdrawn
 
-# Die-port partition
+# Cell views for streaming
+CELL_LEFS := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_COPY)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Die-port partition. A stage's inputs are the files that it reads: the
+# design's JSON is left out, since its bench list changes with the tests.
 
 DIE := build/dbc_die_port
 DIE_RTL := $(call json_files,designs/dbc_die_port.json)
@@ -59,12 +65,12 @@ DIE_FUNC_SDC := constraints/dbc_die_port_func.sdc
 DIE_ORFS := build/flow/results/asap7/dbc_die_port/base
 DIE_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(DIE_SDC) DBC_FUNC_SDC=$(DIE_FUNC_SDC) \
   DBC_MACRO_LIBS=$(PLATFORM_COPY)/lib/NLDM/fakeram_256x64.lib DBC_REPORTS=$(DIE)/reports \
-  DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M6 DBC_SETUP_CHECK=fail
+  DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M6 DBC_SETUP_CHECK=fail DBC_HOLD_MARGIN=10
 
-.PHONY: synth-die-port floorplan-die-port pdn-die-port scan-die-port global-place-die-port place-die-port
-.PHONY: abstract-die-port image-die-port
+.PHONY: synth-die-port floorplan-die-port pdn-die-port scan-die-port global-place-die-port stitch-die-port place-die-port
+.PHONY: cts-die-port groute-die-port droute-die-port final-die-port abstract-die-port image-die-port
 synth-die-port: platform
-	@$(STAGE) $(DIE)/synth.key $(PLATFORM_KEY) designs/dbc_die_port.json $(DIE_RTL) $(DIE_SDC) \
+	@$(STAGE) $(DIE)/synth.key $(PLATFORM_KEY) $(DIE_RTL) $(DIE_SDC) \
 	  flow/dbc_die_port/config.mk flow/scripts/run_synth.sh -- \
 	  flow/scripts/run_synth.sh $(DIE) $(DIE_ORFS) $(call orfs,build/flow) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/dbc_die_port/config.mk DBC_SDC=$(CURDIR)/$(DIE_SDC) DBC_RTL="$(DIE_RTL)" \
@@ -86,25 +92,49 @@ global-place-die-port: scan-die-port
 	@$(STAGE) $(DIE)/global_place.key $(DIE)/scan.key $(SETUP) flow/scripts/global_place.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/global_place $(DIE_ENV) DBC_INPUT=$(DIE)/scan.odb $(OPENROAD) flow/scripts/global_place.tcl
 
-place-die-port: global-place-die-port
-	@$(STAGE) $(DIE)/place.key $(DIE)/global_place.key $(SETUP) flow/scripts/place.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
-	  $(RUN) $(DIE)/place $(DIE_ENV) DBC_INPUT=$(DIE)/global_place.odb $(OPENROAD) flow/scripts/place.tcl
+stitch-die-port: global-place-die-port
+	@$(STAGE) $(DIE)/stitch.key $(DIE)/global_place.key $(SETUP) flow/scripts/scan_stitch.tcl -- \
+	  $(RUN) $(DIE)/stitch $(DIE_ENV) DBC_INPUT=$(DIE)/global_place.odb DBC_SCAN_CHAINS="{clk 0 0 10}" \
+	  DBC_CHAIN_LIST=$(DIE)/chains.txt $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+place-die-port: stitch-die-port
+	@$(STAGE) $(DIE)/place.key $(DIE)/stitch.key $(SETUP) flow/scripts/place.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
+	  $(RUN) $(DIE)/place $(DIE_ENV) DBC_INPUT=$(DIE)/stitch.odb $(OPENROAD) flow/scripts/place.tcl
 
 image-die-port: place-die-port
 	@$(STAGE) $(DIE)/image.key $(DIE)/place.key flow/scripts/save_image.tcl flow/scripts/save_image_view.tcl -- \
 	  $(call image,$(DIE)/place.odb,runs/images/dbc_die_port_place.png,image-die-port)
 
-# Partition views for the top, one session a corner. The top's flow reads
-# the slow and fast views, and sign-off the typical one as well.
-abstract-die-port: place-die-port
-	@$(STAGE) $(DIE)/abstract_slow.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
-	  $(RUN) $(DIE)/dbc_die_port_slow.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
+cts-die-port: place-die-port
+	@$(STAGE) $(DIE)/cts.key $(DIE)/place.key $(SETUP) flow/scripts/cts.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
+	  $(RUN) $(DIE)/cts $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb $(OPENROAD) flow/scripts/cts.tcl
+
+groute-die-port: cts-die-port
+	@$(STAGE) $(DIE)/groute.key $(DIE)/cts.key $(SETUP) flow/scripts/groute.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
+	  $(RUN) $(DIE)/groute $(DIE_ENV) DBC_INPUT=$(DIE)/cts.odb $(OPENROAD) flow/scripts/groute.tcl
+
+droute-die-port: groute-die-port
+	@$(STAGE) $(DIE)/droute.key $(DIE)/groute.key $(SETUP) flow/scripts/droute.tcl -- \
+	  $(RUN) $(DIE)/droute $(DIE_ENV) DBC_INPUT=$(DIE)/groute.odb $(OPENROAD) flow/scripts/droute.tcl
+
+final-die-port: droute-die-port
+	@$(STAGE) $(DIE)/final.key $(DIE)/droute.key $(SETUP) flow/scripts/finish.tcl flow/scripts/stream_gds.sh -- \
+	  bash -c '$(RUN) $(DIE)/final $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
+	  flow/scripts/stream_gds.sh dbc_die_port $(DIE)/final.def $(DIE)/final.gds \
+	  "$(CELL_LEFS) $(PLATFORM_COPY)/lef/fakeram_256x64.lef" "$(CELL_GDS)"'
+
+# Partition views for the top, from the routed partition, one session a
+# corner. The top's flow reads the slow and fast views, and sign-off the
+# typical one as well.
+abstract-die-port: final-die-port
+	@$(STAGE) $(DIE)/abstract_slow.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	  $(RUN) $(DIE)/dbc_die_port_slow.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=slow DBC_VIEW_LEF=$(DIE)/dbc_die_port.lef $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) $(DIE)/abstract_fast.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
-	  $(RUN) $(DIE)/dbc_die_port_fast.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
+	@$(STAGE) $(DIE)/abstract_fast.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	  $(RUN) $(DIE)/dbc_die_port_fast.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) $(DIE)/abstract_typical.key $(DIE)/place.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
-	  $(RUN) $(DIE)/dbc_die_port_typ.lib $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb \
+	@$(STAGE) $(DIE)/abstract_typical.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	  $(RUN) $(DIE)/dbc_die_port_typ.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI: the partition through global placement, its floorplan check, and a
@@ -161,12 +191,13 @@ TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
 TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(TOP_FUNC_SDC) \
   DBC_MACRO_LIBS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)" \
   DBC_BLOCK_LIB_SLOW=$(DIE)/dbc_die_port_slow.lib DBC_BLOCK_LIB_FAST=$(DIE)/dbc_die_port_fast.lib \
-  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report
+  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
-.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top groute-top image-top
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top cts-top groute-top droute-top
+.PHONY: final-top image-top
 synth-top: abstract-die-port
-	@$(STAGE) $(TOP)/synth.key $(PLATFORM_KEY) $(TOP_VIEWS) design.json $(TOP_RTL) $(TOP_SDC) \
+	@$(STAGE) $(TOP)/synth.key $(PLATFORM_KEY) $(TOP_VIEWS) $(TOP_RTL) $(TOP_SDC) \
 	  flow/dbc_top/config.mk flow/scripts/run_synth.sh -- \
 	  flow/scripts/run_synth.sh $(TOP) $(TOP_ORFS) $(call orfs,build/flow) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/dbc_top/config.mk DBC_SDC=$(CURDIR)/$(TOP_SDC) DBC_RTL="$(TOP_RTL)" \
@@ -188,23 +219,46 @@ global-place-top: scan-top
 	@$(STAGE) $(TOP)/global_place.key $(TOP)/scan.key $(SETUP) flow/scripts/global_place.tcl $(TOP_SDC) -- \
 	  $(RUN) $(TOP)/global_place $(TOP_ENV) DBC_INPUT=$(TOP)/scan.odb $(OPENROAD) flow/scripts/global_place.tcl
 
-place-top: global-place-top
-	@$(STAGE) $(TOP)/place.key $(TOP)/global_place.key $(SETUP) flow/scripts/place.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/place $(TOP_ENV) DBC_INPUT=$(TOP)/global_place.odb $(OPENROAD) flow/scripts/place.tcl
+# The top's own chains follow the partitions' thirty scan outputs
+stitch-top: global-place-top
+	@$(STAGE) $(TOP)/stitch.key $(TOP)/global_place.key $(SETUP) flow/scripts/scan_stitch.tcl -- \
+	  $(RUN) $(TOP)/stitch $(TOP_ENV) DBC_INPUT=$(TOP)/global_place.odb \
+	  DBC_SCAN_CHAINS="{clk 10 40 7} {pclk 17 47 1}" DBC_CHAIN_LIST=$(TOP)/chains.txt \
+	  $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+place-top: stitch-top
+	@$(STAGE) $(TOP)/place.key $(TOP)/stitch.key $(SETUP) flow/scripts/place.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/place $(TOP_ENV) DBC_INPUT=$(TOP)/stitch.odb $(OPENROAD) flow/scripts/place.tcl
 
 image-top: place-top
 	@$(STAGE) $(TOP)/image.key $(TOP)/place.key flow/scripts/save_image.tcl flow/scripts/save_image_view.tcl -- \
 	  $(call image,$(TOP)/place.odb,runs/images/dbc_top_place.png,image-top)
 
-groute-top: place-top
-	@$(STAGE) $(TOP)/groute.key $(TOP)/place.key $(SETUP) flow/scripts/groute_top.tcl \
-	  flow/scripts/congestion_view.tcl $(TOP_SDC) -- \
-	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_INPUT=$(TOP)/place.odb \
+cts-top: place-top
+	@$(STAGE) $(TOP)/cts.key $(TOP)/place.key $(SETUP) flow/scripts/cts.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/cts $(TOP_ENV) DBC_INPUT=$(TOP)/place.odb $(OPENROAD) flow/scripts/cts.tcl
+
+groute-top: cts-top
+	@$(STAGE) $(TOP)/groute.key $(TOP)/cts.key $(SETUP) flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
+	  flow/scripts/congestion_view.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_INPUT=$(TOP)/cts.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
-	  $(OPENROAD) flow/scripts/groute_top.tcl
+	  $(OPENROAD) flow/scripts/groute.tcl
 	@cp $(TOP)/groute_congestion.png runs/images/dbc_top_groute_congestion.png
 	@python3 flow/scripts/tag_image.py runs/images/dbc_top_groute_congestion.png \
-	  "Generated by make groute-top (flow/scripts/groute_top.tcl)"
+	  "Generated by make groute-top (flow/scripts/groute.tcl)"
+
+droute-top: groute-top
+	@$(STAGE) $(TOP)/droute.key $(TOP)/groute.key $(SETUP) flow/scripts/droute.tcl -- \
+	  $(RUN) $(TOP)/droute $(TOP_ENV) DBC_INPUT=$(TOP)/groute.odb $(OPENROAD) flow/scripts/droute.tcl
+
+final-top: droute-top
+	@$(STAGE) $(TOP)/final.key $(TOP)/droute.key $(DIE)/final.key $(SETUP) flow/scripts/finish.tcl \
+	  flow/scripts/stream_gds.sh -- \
+	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
+	  flow/scripts/stream_gds.sh dbc_top $(TOP)/final.def $(TOP)/final.gds \
+	  "$(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) $(DIE)/dbc_die_port.lef" \
+	  "$(CELL_GDS) $(DIE)/final.gds"'
 
 # Both levels, placed
 .PHONY: check-floorplan images
@@ -213,3 +267,10 @@ check-floorplan: place-die-port place-top
 	DBC_LEVEL=dbc_top DBC_INPUT=$(TOP)/place.odb DBC_MAX_LAYER=M7 $(OPENROAD) scripts/check_floorplan.tcl
 
 images: image-die-port image-top
+
+# Supply bumps of the top for sign-off, pasted into signoff/dbc_top.toml
+.PHONY: bump-sources
+bump-sources: pdn-top
+	env DBC_INPUT=$(TOP)/pdn.odb DBC_OUTPUT=$(TOP)/bump_sources.toml $(OPENROAD) flow/scripts/bump_sources.tcl
+	@echo "bump-sources: $(TOP)/bump_sources.toml"
+

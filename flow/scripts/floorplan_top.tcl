@@ -188,24 +188,16 @@ foreach box $spine_blockages {
 }
 
 # Pins. West: command processor, dispatch, clock and reset. North and south:
-# each die's pins straight across from its partition's pins, on the next
-# M5 track free of the top's straps. East: APB and scan, below the keep-out.
+# each die's pins exactly over its partition's pins, which sit on the top's
+# M5 tracks and clear of its straps, so that the two meet in one gcell. An
+# offset of one track needs a jog in the edge gcells, where the partition
+# leaves no capacity. East: APB and scan, below the keep-out.
 proc bus { name width } {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
     lappend bits "$name\[$bit\]"
   }
   return $bits
-}
-
-set strap_offset [expr {$margin + [dbu $grid_m5_offset]}]
-set strap_pitch [dbu $grid_m5_pitch]
-set strap_span [dbu [expr {2 * $grid_m5_width + $grid_m5_spacing}]]
-set pin_clearance [dbu 0.06]
-
-proc m5_track_free { x } {
-  set phase [expr {($x - $::strap_offset) % $::strap_pitch}]
-  return [expr {$phase > $::strap_span + $::pin_clearance && $phase < $::strap_pitch - $::pin_clearance}]
 }
 
 proc place_edge_pin { name edge position } {
@@ -260,8 +252,8 @@ foreach {name x y orient} $places {
     set box [$iterm getBBox]
     set center [expr {([$box xMin] + [$box xMax]) / 2}]
     set slot [expr {int(round(($center - $track_offset) / double($track)))}]
-    while {![m5_track_free [expr {$track_offset + $slot * $track}]] || [dict exists $used $slot]} {
-      incr slot
+    if {[dict exists $used $slot] || $track_offset + $slot * $track != $center} {
+      error "floorplan: $name/$pin_name is off the top's M5 tracks or shares one"
     }
     dict set used $slot 1
     place_edge_pin $port $edge [expr {$track_offset + $slot * $track}]

@@ -88,6 +88,10 @@ proc read_constraints { sdc } {
 proc apply_dont_use { } {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_* */DFFLQ* */DFFASRHQN* */SDFL*}]
   set_dont_use [get_lib_cells {*/ICGx* */DHL* */DLL*}]
+
+  # The hold buffers are barred with the other fractional cells, and hold
+  # repair needs them in front of the SRAM inputs
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 
 proc report_vt_share { } {

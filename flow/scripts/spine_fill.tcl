@@ -1,19 +1,3 @@
-# One global route of the top, with the spine's fill and the congestion map
-source flow/scripts/setup.tcl
-read_stage_db $::env(DBC_INPUT)
-read_constraints $::env(DBC_SDC)
-set reports $::env(DBC_REPORTS)
-file mkdir $reports
-
-# Congestion is allowed so that the route finishes and its overflow can be
-# read, rather than stopping at the first congested iteration
-global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
-
-estimate_parasitics -global_routing
-puts "\n=== global route ==="
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-
 # Spine fill: the nets whose guides cross the middle of each spine segment,
 # against the tracks that the 10 um leave after the global-route reserve
 set block [ord::get_db_block]
@@ -73,11 +57,4 @@ foreach {north south} {u_die_port0 u_die_port2 u_die_port1 u_die_port3} {
   puts [format "spine %s-%s: %.2f um high, %d nets cross x = %.1f um, %d tracks on M2 M4 M6, %d after the reserve, %.0f%% full, overflow %d in %d gcells" \
     $north $south [expr {double($y1 - $y0) / $dbu}] $nets [expr {double($cut) / $dbu}] $tracks $usable \
     [expr {100.0 * $nets / max($usable, 1)}] $overflow $gcells]
-}
-
-write_db $::env(DBC_OUTPUT)
-
-# Congestion map, in the same session as the route
-if {[info exists ::env(DBC_IMAGE)]} {
-  gui::show "source flow/scripts/congestion_view.tcl" false
 }

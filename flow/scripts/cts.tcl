@@ -1,0 +1,142 @@
+# Clock tree, then timing repair against the built tree
+source flow/scripts/setup.tcl
+read_stage_db $::env(DBC_INPUT)
+read_constraints $::env(DBC_SDC)
+apply_dont_use
+set reports $::env(DBC_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# The tree builder would put the SRAMs on one macro tree with the
+# partitions, clocked well ahead of the registers. Their clock pins leave
+# the tree here and join the leaf nets next to them afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] != "NULL"} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# The platform's clock wire estimate is 51 ohm/um, and M5 has 19
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the tree two levels above the nearest leaf buffer. Hung on a leaf net
+# directly, the pin's load and wire made that branch's registers 100 ps
+# late. Fed from higher up, the SRAM is clocked a little ahead of the
+# registers, which gives its inputs the hold margin that they need at every
+# corner, and its read path time.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set box [$inst getBBox]
+  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $sram_clocks] > 0 && [llength $leaves] == 0} {
+  error "cts: no leaf buffers for the SRAM clock pins"
+}
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_nets [dict create]
+foreach iterm $sram_clocks {
+  set inst [$iterm getInst]
+  if {![dict exists $sram_nets [$inst getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set index [dict size $sram_nets]
+    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
+    $buffer setLocation [expr {$x - 1000}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set sram_nets [$inst getName] $net
+    puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+  $iterm connect [dict get $sram_nets [$inst getName]]
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the tree: the SDC is read again with the tree built,
+# so that its input and output delays take the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
+estimate_parasitics -placement
+
+puts "\n=== clock tree, before repair ==="
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Hold misses by the kind of pin that ends them
+set kinds [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[regexp {u_macro/} $pin]} {
+    set kind sram
+  } elseif {[regexp {/SI$} $pin]} {
+    set kind scan_in
+  } elseif {[regexp {/D$} $pin]} {
+    set kind data
+  } else {
+    set kind other
+  }
+  dict incr kinds $kind
+}
+puts "hold misses by endpoint: $kinds"
+
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
+repair_timing -hold -hold_margin $::env(DBC_HOLD_MARGIN) -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(DBC_OUTPUT)
+
+puts "\n=== clock tree ==="
+report_design_area
+report_vt_share
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+read_sdc $::env(DBC_FUNC_SDC)
+puts "\n=== clock tree, func mode ==="
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1

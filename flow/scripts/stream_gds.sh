@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Streams a level's final DEF to GDS with KLayout, merging the cells' GDS.
+# Usage: stream_gds.sh DESIGN DEF GDS "LEF..." "GDS..."
+set -euo pipefail
+design=$1
+def=$2
+gds=$3
+lefs=$4
+cell_gds=$5
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+platform=$flow_home/platforms/asap7
+work=$(dirname "$gds")/stream
+mkdir -p "$work"
+
+# Absolute LEF paths in the technology file, since relative ones count
+# from the DEF's folder and a miss only warns while the vias go missing
+python3 "$flow_home/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
+  --output "$work/$design.lyt" --lef-files $lefs --reference-dir "$(dirname "$def")"
+
+# The fake SRAMs have a LEF and no layout
+rm -f "$gds"
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$design" -rd in_def="$def" -rd in_files="$cell_gds" \
+  -rd seal_file="" -rd out_file="$gds" -rd tech_file="$work/$design.lyt" -rd layer_map="" \
+  -r "$flow_home/util/def2stream.py" > "$work/$design.log" 2>&1 || {
+  tail -n 20 "$work/$design.log" >&2
+  echo "stream_gds: KLayout failed, see $work/$design.log" >&2
+  exit 1
+}
+if grep -qi "warning" "$work/$design.log"; then
+  grep -i "warning" "$work/$design.log" | head -n 20 >&2
+  echo "stream_gds: KLayout warned, see $work/$design.log" >&2
+  exit 1
+fi
+[ -s "$gds" ] || { echo "stream_gds: no $gds" >&2; exit 1; }
+echo "stream_gds: $gds"
