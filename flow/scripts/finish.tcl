@@ -7,7 +7,7 @@ set reports $::env(DBC_REPORTS)
 file mkdir $reports
 
 # Fillers carry only the rails, so they go in after routing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -26,8 +26,14 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$design" -rd in_def="$def"
   echo "stream_gds: KLayout failed, see $work/$design.log" >&2
   exit 1
 }
-if grep -qi "warning" "$work/$design.log"; then
-  grep -i "warning" "$work/$design.log" | head -n 20 >&2
+# Two warnings are expected: the fake SRAMs' empty cells, and the DEF's 1 nm
+# unit read on the kit's 0.25 nm grid, which is exact. Any other one, such
+# as a LEF that was not found, fails the stage.
+unexpected=$(grep -i "warning" "$work/$design.log" | \
+  grep -v -e "LEF Cell 'fake[a-z0-9_]*' ignored. Matches GDS_ALLOW_EMPTY" \
+  -e "DEF UNITS does not match reader DBU (DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025)" || true)
+if [ -n "$unexpected" ]; then
+  echo "$unexpected" | head -n 20 >&2
   echo "stream_gds: KLayout warned, see $work/$design.log" >&2
   exit 1
 fi
