@@ -61,7 +61,9 @@
       "+test=enables",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=apb_access",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -186,6 +186,8 @@ TOP_CI_RTL := $(call json_files,design.json)
 TOP_RTL := $(filter-out $(filter-out rtl/dbc_pkg.sv,$(DIE_RTL)),$(TOP_CI_RTL))
 TOP_SDC := constraints/dbc_top.sdc
 TOP_FUNC_SDC := constraints/dbc_top_func.sdc
+# From the clock tree on, the top's flow holds test_mode and leaves scan setup to shift mode
+TOP_FLOW_SDC := constraints/dbc_top_flow.sdc
 TOP_ORFS := build/flow/results/asap7/dbc_top/base
 TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
 TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(TOP_FUNC_SDC) \
@@ -235,13 +237,14 @@ image-top: place-top
 	  $(call image,$(TOP)/place.odb,runs/images/dbc_top_place.png,image-top)
 
 cts-top: place-top
-	@$(STAGE) $(TOP)/cts.key $(TOP)/place.key $(SETUP) flow/scripts/cts.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/cts $(TOP_ENV) DBC_INPUT=$(TOP)/place.odb $(OPENROAD) flow/scripts/cts.tcl
+	@$(STAGE) $(TOP)/cts.key $(TOP)/place.key $(SETUP) flow/scripts/cts.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/cts $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/place.odb DBC_BLOCK_BALANCE=1 \
+	  $(OPENROAD) flow/scripts/cts.tcl
 
 groute-top: cts-top
 	@$(STAGE) $(TOP)/groute.key $(TOP)/cts.key $(SETUP) flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
-	  flow/scripts/congestion_view.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_INPUT=$(TOP)/cts.odb DBC_SPINE_REPORT=1 \
+	  flow/scripts/congestion_view.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
 	  $(OPENROAD) flow/scripts/groute.tcl
 	@cp $(TOP)/groute_congestion.png runs/images/dbc_top_groute_congestion.png
@@ -255,7 +258,7 @@ droute-top: groute-top
 final-top: droute-top
 	@$(STAGE) $(TOP)/final.key $(TOP)/droute.key $(DIE)/final.key $(SETUP) flow/scripts/finish.tcl \
 	  flow/scripts/stream_gds.sh -- \
-	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
+	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
 	  flow/scripts/stream_gds.sh dbc_top $(TOP)/final.def $(TOP)/final.gds \
 	  "$(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) $(DIE)/dbc_die_port.lef" \
 	  "$(CELL_GDS) $(DIE)/final.gds"'

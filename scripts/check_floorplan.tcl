@@ -36,6 +36,52 @@ proc shape_level { box } {
   return [[$via getBottomLayer] getRoutingLevel]
 }
 
+# Routed wire shapes of a net as {level x0 y0 x1 y1}, segments and vias
+proc wire_shapes { net } {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set previous {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] end-1 end]
+      if {$previous == {}} {
+        set previous $point
+      }
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      lappend shapes [list $level [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      set previous $point
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via_level $level
+      set level [[$decoder getLayer] getRoutingLevel]
+      if {$previous != {}} {
+        lassign $previous x y
+        lappend shapes [list [expr {min($via_level, $level)}] $x $y $x $y]
+      }
+    } elseif {$op == $::odb::dbWireDecoder_RECT && $previous != {}} {
+      # A patch is a small offset rectangle around the current point, whose
+      # offsets the Tcl interface can't return, so the point stands for it
+      lassign $previous x y
+      lappend shapes [list $level $x $y $x $y]
+    }
+  }
+  return $shapes
+}
+
 proc pin_box { name } {
   set term [$::block findBTerm $name]
   if {$term == "NULL"} {
@@ -121,6 +167,8 @@ check "signal pins at or under $top_layer" [expr {$high_pins == 0}] "$high_pins 
 check "supply pins on $top_supply_layer" [expr {$supply_pins_off == 0}] "$supply_pins_off elsewhere"
 
 set high_wires 0
+set routed_nets 0
+set routed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -136,12 +184,26 @@ foreach net [$block getNets] {
         incr high_wires
       }
     }
+    set shapes [wire_shapes $net]
+    if {$shapes != {}} {
+      incr routed_nets
+      lappend routed $shapes
+    }
   }
 }
-check "no wire above the level's layers" [expr {$high_wires == 0}] "$high_wires shapes or guides above"
+foreach shapes $routed {
+  foreach shape $shapes {
+    if {[lindex $shape 0] > $top_level} {
+      incr high_wires
+    }
+  }
+}
+check "no wire above the level's layers" [expr {$high_wires == 0}] \
+  "$high_wires shapes, guides or routed segments above; $routed_nets nets routed"
 
-# Scan: every flip-flop of the level has a scan twin, and its own chains
-# stay within 500 flip-flops
+# Scan: every flip-flop of the level has a scan twin, and the scan outputs
+# of its own chains leave room for at most 500 flip-flops a chain. The chains
+# themselves are traced by scripts/check_targets.tcl once stitched.
 set flops 0
 set plain {}
 foreach inst [$block getInsts] {
@@ -168,8 +230,8 @@ set chains [expr {$scan_outputs - 10 * [llength $partitions]}]
 check "every flip-flop is a scan flip-flop" [expr {[llength $plain] == 0 && $flops > 0}] \
   "$flops SDFH, [llength $plain] without scan [lrange $plain 0 2]"
 set per_chain [expr {$chains > 0 ? int(ceil(double($flops) / $chains)) : $flops}]
-check "chains at most 500 flip-flops" [expr {$chains > 0 && $per_chain <= 500}] \
-  "$flops flip-flops on $chains chains, $per_chain a chain"
+check "scan outputs for chains of at most 500 flip-flops" [expr {$chains > 0 && $per_chain <= 500}] \
+  "$flops flip-flops over $chains scan outputs, $per_chain a chain; chains not traced here"
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -393,6 +455,15 @@ if {$level == "dbc_die_port"} {
     }
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getRoutingLevel] <= 7 && [overlaps [$guide getBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr shapes_inside
+      }
+    }
+  }
+  # Routed segments may touch the keep-out's edge, but not enter it
+  foreach shapes $routed {
+    foreach shape $shapes {
+      lassign $shape shape_level x0 y0 x1 y1
+      if {$shape_level <= 7 && $x1 > $keep_x0 && $y1 > $keep_y0 && $x0 < $keep_x1 && $y0 < $keep_y1} {
         incr shapes_inside
       }
     }

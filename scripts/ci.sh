@@ -36,9 +36,9 @@ mkdir -p build/ci
 
 # Function: lock, design, bench and mutants at both levels
 step "top: lock, design, bench, mutants" signoff_partial build/ci/top_function.log \
-  run signoff/dbc_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/top_function
+  run signoff/dbc_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/ci/top_function
 step "partition: lock, design, bench, mutants" signoff_partial build/ci/die_port_function.log \
-  run signoff/dbc_die_port.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/die_port_function
+  run signoff/dbc_die_port.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/ci/die_port_function
 
 # Partition flow through global placement, and its checks
 step "partition flow through global placement" make ci-flow

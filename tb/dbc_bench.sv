@@ -63,6 +63,11 @@ package dbc_bench_pkg;
     int apb_fall_pclk = 0;
     int apb_rise_pclk = 1 << 30;
 
+    // Release edges in force, which test mode shortens
+    int first_counted_edge = FIRST_COUNTED_EDGE;
+    int first_accept_edge = FIRST_ACCEPT_EDGE;
+    int reset_quiet_edge = RESET_QUIET_EDGE;
+
     // Die ports
     typedef struct {
       int restart;
@@ -183,17 +188,17 @@ package dbc_bench_pkg;
       after_rise = cycle - rise_cycle;
 
       // Core reset and release
-      if (!bus.rst_n || after_rise <= FIRST_COUNTED_EDGE) begin
-        if (cycle - fall_cycle >= RESET_QUIET_EDGE) begin
+      if (!bus.rst_n || after_rise <= first_counted_edge) begin
+        if (cycle - fall_cycle >= reset_quiet_edge) begin
           check_quiet();
         end
-        if (bus.rst_n && after_rise == FIRST_COUNTED_EDGE) begin
+        if (bus.rst_n && after_rise == first_counted_edge) begin
           sample_returns();
         end
         return;
       end
-      if (after_rise == FIRST_ACCEPT_EDGE && (sampled.cp_wr_ready !== 1'b1 || sampled.cp_draw_ready !== 1'b1)) begin
-        fail($sformatf("ready low at edge %0d after rst_n rose (write %b, draw %b)", FIRST_ACCEPT_EDGE,
+      if (after_rise == first_accept_edge && (sampled.cp_wr_ready !== 1'b1 || sampled.cp_draw_ready !== 1'b1)) begin
+        fail($sformatf("ready low at edge %0d after rst_n rose (write %b, draw %b)", first_accept_edge,
                        sampled.cp_wr_ready, sampled.cp_draw_ready));
       end
 
@@ -640,7 +645,7 @@ package dbc_bench_pkg;
       logic nak;
       for (int n = 0; n < DIES; n++) begin
         die_model[n].drive(cycle + 1, port_newest[n], credit, valid, version, nak);
-        if (n == stray_credit_die && bus.rst_n && cycle + 1 == rise_cycle + FIRST_COUNTED_EDGE - 1) begin
+        if (n == stray_credit_die && bus.rst_n && cycle + 1 == rise_cycle + first_counted_edge - 1) begin
           credit = 1'b1;
         end
         bus.tx_credit[n] = credit;
@@ -923,7 +928,7 @@ package dbc_bench_pkg;
 
     task core_reset_release(int extra_credit_edges);
       for (int n = 0; n < DIES; n++) begin
-        die_model[n].start(cycle + FIRST_ACCEPT_EDGE + random_between(0, extra_credit_edges));
+        die_model[n].start(cycle + first_accept_edge + random_between(0, extra_credit_edges));
       end
       rise_cycle = cycle;
       bus.rst_n = 1'b1;
@@ -2077,6 +2082,286 @@ package dbc_bench_pkg;
       end_run(0, 0);
     endtask
 
+    // APB accesses with no idle cycle between them: each setup phase starts in the cycle after
+    // the previous access ends, and every result is compared with the model as it ends
+    task apb_back_to_back(logic [11:0] addresses [$], bit writes [$], logic [31:0] values [$]);
+      logic [31:0] expected;
+      bit expected_error;
+      int waited;
+      while (apb_busy) begin
+        @(posedge bus.pclk);
+        #1.0;
+      end
+      apb_busy = 1;
+      @(posedge bus.pclk);
+      #1.0;
+      foreach (addresses[i]) begin
+        bus.apb_psel = 1'b1;
+        bus.apb_penable = 1'b0;
+        bus.apb_pwrite = writes[i];
+        bus.apb_paddr = addresses[i];
+        bus.apb_pwdata = values[i];
+        @(posedge bus.pclk);
+        #1.0;
+        bus.apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge bus.pclk);
+          if (apb_sampled.pready === 1'b1) begin
+            break;
+          end
+          waited++;
+          if (waited > 200) begin
+            fail($sformatf("APB access to %h never ended", addresses[i]));
+            break;
+          end
+        end
+        expected = ref_model.read_register(addresses[i], expected_error);
+        if (apb_sampled.pslverr !== expected_error) begin
+          fail($sformatf("back-to-back APB %s of %h ended with pslverr %b", writes[i] ? "write" : "read",
+                         addresses[i], apb_sampled.pslverr));
+        end else if (!writes[i] && !expected_error && apb_sampled.prdata !== expected) begin
+          fail($sformatf("back-to-back APB read of %h gave %h, expected %h", addresses[i], apb_sampled.prdata,
+                         expected));
+        end
+        if (writes[i] && !expected_error) begin
+          ref_model.write_register(addresses[i], values[i]);
+        end
+        #1.0;
+      end
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = 1'b0;
+      apb_busy = 0;
+    endtask
+
+    // Registers that traffic leaves alone once the enables are locked. Window 3 is disabled,
+    // so its base and limit can change under traffic.
+    task apb_random_sequence(int length);
+      logic [11:0] addresses [$];
+      bit writes [$];
+      logic [31:0] values [$];
+      logic [11:0] address;
+      logic [31:0] value;
+      bit write;
+      repeat (length) begin
+        write = 0;
+        value = $urandom();
+        case (random_between(0, 9))
+          0: begin
+            address = window_base_address(3);
+            write = chance(60);
+          end
+          1: begin
+            address = window_limit_address(3);
+            write = chance(60);
+          end
+          2: address = REG_DIE_ENABLE;
+          3: address = REG_WINDOW_ENABLE;
+          4: address = REG_STATUS;
+          5: address = window_base_address(random_between(0, 2));
+          6: address = REG_CORR_SEND + 12'(8 * random_between(0, 3));
+          7: begin
+            address = REG_ERR_INJECT;
+            write = chance(50);
+            value[1:0] = 2'(TARGET_OFF);
+          end
+          8: begin
+            address = 12'h100 + 12'(4 * random_between(0, 60));
+            write = chance(50);
+          end
+          default: address = window_limit_address(3) | 12'(random_between(1, 3));
+        endcase
+        addresses.push_back(address);
+        writes.push_back(write);
+        values.push_back(value);
+      end
+      apb_back_to_back(addresses, writes, values);
+    endtask
+
+    // A core reset that meets an APB access. rst_n falls at the pin offset_ns from the pclk
+    // edge that takes the access's setup phase.
+    task apb_meets_core_reset(real offset_ns, bit write);
+      logic [31:0] previous;
+      logic [31:0] read_data;
+      bit error;
+      real setup_edge;
+      config_write(REG_WINDOW_ENABLE, 32'(random_between(1, 15)));
+      previous = {28'b0, ref_model.window_enable};
+      @(posedge bus.pclk);
+      setup_edge = $realtime + 40.0;
+      fork
+        begin
+          #31.0;
+          apb_transfer(write, REG_WINDOW_ENABLE, {28'b0, ~previous[3:0]}, read_data, error, 1);
+        end
+        begin
+          // The pin follows bus.rst_n within one clk period
+          #(setup_edge + offset_ns - period_ns - $realtime);
+          core_reset_assert();
+        end
+      join
+      if (offset_ns <= 0.0 && !error) begin
+        fail($sformatf("APB %s with rst_n falling %0.1f ns from its setup edge ended without pslverr",
+                       write ? "write" : "read", offset_ns));
+      end
+      if (!write && !error && read_data !== previous) begin
+        fail($sformatf("APB read with rst_n falling %0.1f ns from its setup edge ended without pslverr, reading %h for %h",
+                       offset_ns, read_data, previous));
+      end
+      while (cycle - fall_cycle < 80) begin
+        step(1);
+      end
+      core_reset_release(2);
+      step(60);
+
+      // Nothing of the access is performed after the reset
+      apb_check(REG_WINDOW_ENABLE);
+      apb_check(REG_DIE_ENABLE);
+    endtask
+
+    // Back-to-back APB accesses in traffic, and core resets that meet an access. Up to its
+    // setup edge the reset must end the access with pslverr, and 32 ns after it the read
+    // has long been served.
+    task test_apb_access();
+      real offsets [5] = '{-36.0, -12.0, -4.0, 0.0, 32.0};
+      power_on();
+      prompt_dies(4, 1);
+
+      foreach (offsets[i]) begin
+        apb_meets_core_reset(offsets[i], (i % 2) == 1);
+      end
+
+      configure(4'b0111);
+      traffic(800, 80, 95, 80, 10, 20, 4'hF);
+      step(100);
+      repeat (8) begin
+        apb_random_sequence(6);
+        step(random_between(0, 20));
+      end
+      wait_traffic();
+      drain();
+
+      // With clk as slow as pclk, as in shift mode, the acknowledge of one access has not
+      // fallen at the pclk side when the next setup phase comes
+      bus.clk_period_ns = 10.0;
+      step(2);
+      repeat (4) begin
+        apb_random_sequence(6);
+      end
+      bus.clk_period_ns = period_ns;
+      step(2);
+      check_registers();
+      end_run(0, 0);
+    endtask
+
+    // Reads whose clk side is done, or nearly, when rst_n falls. Each must end with pslverr
+    // or return the value that it read.
+    task test_apb_read_reset();
+      power_on();
+      prompt_dies(4, 1);
+      for (int offset = 2; offset <= 26; offset += 4) begin
+        apb_meets_core_reset(real'(offset), 0);
+      end
+      end_run(0, 0);
+    endtask
+
+    // Test mode with scan shift off. Every reset stage is bypassed, so the core leaves reset
+    // at edge 1 and the APB side sees rst_n directly. Test mode also opens the clock gates,
+    // so the elastic-buffer entries load the spine at every edge and no delta is written here.
+    task test_test_mode();
+      logic [31:0] read_data;
+      bit error;
+      bus.test_mode = 1'b1;
+      first_counted_edge = TEST_FIRST_COUNTED_EDGE;
+      first_accept_edge = TEST_FIRST_ACCEPT_EDGE;
+      reset_quiet_edge = TEST_RESET_QUIET_EDGE;
+      power_on();
+      prompt_dies(4, 1);
+      config_write(REG_DIE_ENABLE, 32'hF);
+      apb_check(REG_DIE_ENABLE);
+      apb_check(REG_STATUS);
+
+      // Draws alone, all of version 0
+      traffic(0, 0, 100, 40, 30, 0, 4'hF);
+      wait_traffic();
+      drain();
+
+      // Core reset alone: accesses fail at once, and a draw offered before the release is
+      // accepted at edge 2
+      core_reset_assert();
+      step(70);
+      apb_write(REG_WINDOW_ENABLE, 32'hF, 1);
+      apb_transfer(1'b0, REG_DIE_ENABLE, '0, read_data, error);
+      if (!error) begin
+        fail("APB read during a core reset in test mode ended without pslverr");
+      end
+      script_draw(4'hF);
+      step(1);
+      core_reset_release(0);
+      step(first_accept_edge);
+      if (last_draw_edge != rise_cycle + first_accept_edge) begin
+        fail($sformatf("first draw at edge %0d after the release in test mode, expected %0d",
+                       last_draw_edge - rise_cycle, first_accept_edge));
+      end
+
+      // An access in the first pclk cycle after rst_n rises finds the core out of reset
+      @(posedge bus.pclk);
+      apb_check(REG_DIE_ENABLE, 1);
+      apb_check(REG_STATUS);
+      config_write(REG_DIE_ENABLE, 32'h5);
+      traffic(0, 0, 100, 20, 30, 0, 4'hF);
+      wait_traffic();
+      drain();
+
+      // APB reset alone: an access begun during it is served once the slave leaves reset,
+      // and the configuration is kept
+      @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b0;
+      apb_fall_pclk = pclk_count;
+      repeat (2) @(posedge bus.pclk);
+      #3.0;
+      fork
+        apb_check(REG_DIE_ENABLE, 1);
+      join_none
+      repeat (6) @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b1;
+      apb_rise_pclk = pclk_count;
+      step(1);
+      while (apb_busy) begin
+        step(1);
+      end
+      apb_check(REG_DIE_ENABLE);
+
+      // Back to functional mode while both resets are held
+      core_reset_assert();
+      @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b0;
+      apb_fall_pclk = pclk_count;
+      repeat (4) @(posedge bus.pclk);
+      bus.test_mode = 1'b0;
+      first_counted_edge = FIRST_COUNTED_EDGE;
+      first_accept_edge = FIRST_ACCEPT_EDGE;
+      reset_quiet_edge = RESET_QUIET_EDGE;
+      step(80);
+      @(posedge bus.pclk);
+      #2.0;
+      bus.presetn = 1'b1;
+      apb_rise_pclk = pclk_count;
+      step(2);
+      core_reset_release(2);
+      step(60);
+      configure(4'hF);
+      traffic(300, 90, 95, 30, 10, 20, 4'hF);
+      wait_traffic();
+      drain();
+      check_registers();
+      end_run(0, 0);
+    endtask
+
     function new(virtual dbc_tb_if bus, real period_ns);
       this.bus = bus;
       this.period_ns = period_ns;
@@ -2141,6 +2426,18 @@ package dbc_bench_pkg;
         "wrap": begin
           max_cycles = 100000;
           test_wrap();
+        end
+        "apb_access": begin
+          max_cycles = 15000;
+          test_apb_access();
+        end
+        "apb_read_reset": begin
+          max_cycles = 12000;
+          test_apb_read_reset();
+        end
+        "test_mode": begin
+          max_cycles = 8000;
+          test_test_mode();
         end
         default: begin
           $display("BENCH ERROR: unknown test %s", test_name);

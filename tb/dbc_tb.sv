@@ -12,7 +12,8 @@ module dbc_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    bus.clk_period_ns = period_ns;
+    forever #(bus.clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -50,8 +51,9 @@ module dbc_tb;
   // every bench write: clk inputs at three quarters of the period, APB inputs 4 ns after
   // the pclk edge.
   always @(posedge clk) begin
-    #(0.75 * period_ns);
+    #(0.75 * bus.clk_period_ns);
     rst_n = bus.rst_n;
+    test_mode = bus.test_mode;
     cp_wr_valid = bus.cp_wr_valid;
     cp_wr_data = bus.cp_wr_data;
     cp_wr_mask = bus.cp_wr_mask;
@@ -77,7 +79,7 @@ module dbc_tb;
     apb_pwdata = bus.apb_pwdata;
   end
 
-  // Scan is held off in functional mode
+  // Scan shift is held off; test_mode comes from the bench with the core inputs
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [17:0] scan_in = '0;

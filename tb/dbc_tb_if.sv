@@ -9,6 +9,10 @@ interface dbc_tb_if (
 
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
+
+  // clk period in force; a run may slow clk down for a while
+  real clk_period_ns = 0.943;
 
   // Command processor and dispatch
   logic cp_wr_valid = 1'b0;

@@ -31,6 +31,12 @@ package dbc_tb_pkg;
   // Outputs are checked low from this edge after rst_n falls
   localparam int RESET_QUIET_EDGE = 8;
 
+  // Test mode bypasses every reset stage, so the core leaves reset at edge 1. The quiet
+  // edge has one edge of margin because test_mode reaches its pin with the other inputs.
+  localparam int TEST_FIRST_COUNTED_EDGE = 1;
+  localparam int TEST_FIRST_ACCEPT_EDGE = 2;
+  localparam int TEST_RESET_QUIET_EDGE = 3;
+
   // Register map
   localparam logic [11:0] REG_DIE_ENABLE = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;

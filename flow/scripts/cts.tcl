@@ -90,6 +90,64 @@ set ::clock_tree_built 1
 read_constraints $::env(DBC_SDC)
 estimate_parasitics -placement
 
+# Hardened partitions clock their registers a tree's depth after their
+# clock pin, and the tree builder gave the top's registers no matching
+# delay, so die inputs missed hold by 64 ps at the partition pins. Buffers
+# ahead of the top's register tree bring the top's mean latency to the
+# partitions' at the slow corner.
+if {[info exists ::env(DBC_BLOCK_BALANCE)]} {
+  set view [read [open $::env(DBC_BLOCK_LIB_SLOW)]]
+  regexp {min_clock_tree_path;[^(]*values\("([0-9.]+)"\)} $view -> internal_min
+  regexp {max_clock_tree_path;[^(]*values\("([0-9.]+)"\)} $view -> internal_max
+  set internal [expr {($internal_min + $internal_max) / 2 * 1e-12}]
+  set register_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+  set balance_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  for {set count 0} {$count <= 20} {incr count} {
+    set top_sum 0.0
+    set top_count 0
+    set block_sum 0.0
+    set block_count 0
+    dict for {clock pins} [::clock_arrival::latencies] {
+      if {$clock != "clk"} {
+        continue
+      }
+      dict for {pin corners} $pins {
+        set cell [[[$pin instance] cell] name]
+        set latency [dict get $corners slow]
+        if {$cell == "dbc_die_port"} {
+          set block_sum [expr {$block_sum + $latency + $internal}]
+          incr block_count
+        } elseif {![string match fake* $cell]} {
+          set top_sum [expr {$top_sum + $latency}]
+          incr top_count
+        }
+      }
+    }
+    set gap [expr {($block_sum / max($block_count, 1) - $top_sum / max($top_count, 1)) * 1e12}]
+    puts [format "cts: partitions' registers %.1f ps after the top's (%d buffers added)" $gap $count]
+    if {$block_count == 0 || $gap < 15} {
+      break
+    }
+    set input [$register_root findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $balance_buffer balance_buffer_$count]
+    set box [$register_root getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set balanced [odb::dbNet_create $block balance_clk_$count]
+    $balanced setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $balanced
+    $input connect $balanced
+    set register_root $buffer
+    global_connect
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 puts "\n=== clock tree, before repair ==="
 report_clock_skew
 report_worst_slack -max -digits 1

@@ -1,0 +1,91 @@
+Flat timing
+===========
+
+``make flat-timing`` (``scripts/flat_timing.sh`` and
+``scripts/flat_timing.tcl``) reads both levels' netlists from their sign-off
+runs, links ``dbc_top`` flat with its four partitions, reads the top's SPEF
+and the partition's SPEF once for each of ``u_die_port0`` to ``u_die_port3``,
+and times each mode (``func``, ``shift``) at each corner (slow, fast) in its
+own ``sta`` session, so that no session holds two corners. It fails on any
+negative slack, a missing file, a cell without a timing view, or a driver with
+a load that the SPEF does not annotate. The same netlist of the partition is
+also timed alone with its own SDC, so that hold inside the partition can be
+compared, flat against alone.
+
+Partition alone, routed
+-----------------------
+
+Run on ``build/signoff/dbc_die_port/layout/final.v`` with the sign-off
+SPEF. The figures equal sign-off's to 0.1 ps. The fast-corner hold miss is
+the partition's own (``g_entry[4]`` to ``g_entry[0]`` of the elastic buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func, slow
+     - 20.4
+     - 17.2
+     - 0
+   * - shift, slow
+     - 7,796.1
+     - 30.2
+     - 0
+   * - func, fast
+     - 161.6
+     - -3.0
+     - -3.2
+   * - shift, fast
+     - 7,875.6
+     - 3.9
+     - 0
+
+Flat
+----
+
+Not run on routed files: ``build/signoff/dbc_top/layout/final.v`` did not
+exist, and the flat sessions fail on that missing file, as they should.
+``make flat-timing-placed`` runs the same script on netlists written from
+both placed databases with parasitics estimated from placement and ideal
+clocks. That run fails by design, since the estimate leaves 46 clock nets
+unannotated, and is read for its slack only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope, mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold inside a partition (ps)
+   * - flat, func, slow
+     - 116.2
+     - 10.9
+     - 39.9
+   * - partition, func, slow
+     - 72.8
+     - 9.0
+     - 39.9
+   * - flat, func, fast
+     - 271.1
+     - -14.5
+     - -3.3
+   * - partition, func, fast
+     - 165.9
+     - -3.3
+     - -3.3
+
+With ideal clocks, hold inside a partition is the same flat and alone. The
+flat fast-corner miss is the ingest FIFO's 50 ps write hold before any hold
+repair. Flat hold against the partition alone is still to be read on the
+routed files.
+
+Self-test
+---------
+
+``make flat-timing-selftest`` passes on the placed files. Three bad inputs
+each fail one ``func`` session at slow: a missing partition SPEF (missing
+file), a partition SPEF cut after its first net (43,378 unannotated drivers
+with loads), and a 300 ps clock (setup -526.8 ps).

@@ -1,0 +1,124 @@
+# The project's own checks beside sign-off: the targets of each level's
+# database, and flat timing of the top with its partitions. Included by the
+# top Makefile and run from the repository root. Every input is a variable
+# whose default is the routed level or its sign-off run.
+
+CHECK_OPENROAD := openroad -no_init -exit -threads 2
+, := ,
+
+# Targets check
+
+TARGETS_OUT ?= build/targets/final
+TARGETS_DIE_ODB ?= build/dbc_die_port/final.odb
+TARGETS_TOP_ODB ?= build/dbc_top/final.odb
+TARGETS_DIE_CHAINS ?= build/dbc_die_port/chains.txt
+TARGETS_TOP_CHAINS ?= build/dbc_top/chains.txt
+TARGETS_DIE_SPEF ?= build/signoff/dbc_die_port/parasitics
+TARGETS_TOP_SPEF ?= build/signoff/dbc_top/parasitics
+TARGETS_CORNERS ?= slow fast
+
+.PHONY: check-targets check-targets-selftest
+check-targets:
+	@status=0; \
+	$(DIE_ENV) scripts/check_targets.sh $(TARGETS_OUT) dbc_die_port $(TARGETS_DIE_ODB) M6 \
+	  "$(TARGETS_DIE_CHAINS)" "$(TARGETS_DIE_SPEF)" "$(TARGETS_CORNERS)" || status=1; \
+	$(TOP_ENV) scripts/check_targets.sh $(TARGETS_OUT) dbc_top $(TARGETS_TOP_ODB) M7 \
+	  "$(TARGETS_TOP_CHAINS)" "$(TARGETS_TOP_SPEF)" "$(TARGETS_CORNERS)" || status=1; \
+	if [ $$status -eq 0 ]; then echo "check-targets: PASS"; else echo "check-targets: FAIL"; fi; \
+	exit $$status
+
+# Each bad input must fail the check that it was made for, with the line
+# that names it
+SELFTEST := build/targets/selftest
+TARGETS_SELFTEST_STITCHED ?= build/dbc_die_port/stitch.odb
+TARGETS_SELFTEST_UNSTITCHED ?= build/dbc_die_port/scan.odb
+TARGETS_SELFTEST_TOP ?= build/dbc_top/place.odb
+TARGETS_SELFTEST_PLACED ?= build/dbc_die_port/place.odb
+TARGETS_SELFTEST_CTS ?= build/dbc_die_port/cts.odb
+
+# Runs a check on a bad input; passes when the check fails with every
+# expected line. Arguments: case name, log, expected lines (| separated), command.
+expect_failure = if $(4) > $(2) 2>&1; then \
+	  echo "selftest: FAIL  $(1): the bad input passed ($(2))"; false; \
+	else \
+	  missing=0; expected='$(3)'; IFS='|'; for line in $$expected; do \
+	    grep -qF -- "$$line" $(2) || { echo "    missing: $$line"; missing=1; }; \
+	  done; unset IFS; \
+	  if [ $$missing -eq 0 ]; then echo "selftest: pass  $(1): the check failed as expected"; \
+	  else echo "selftest: FAIL  $(1): the check failed for another reason ($(2))"; false; fi; \
+	fi
+
+check-targets-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@status=0; \
+	env DBC_INPUT=$(TARGETS_SELFTEST_STITCHED) DBC_OUTPUT=$(SELFTEST)/bad_targets.odb \
+	  $(CHECK_OPENROAD) scripts/break_targets.tcl > $(SELFTEST)/break_targets.log 2>&1 || status=1; \
+	$(call expect_failure,joined chains and SLVT cells,$(SELFTEST)/bad_targets.log,FAIL  SLVT at most 32%|FAIL  chains at most 500|FAIL  each chain within one clock domain|FAIL  no chain ends on a synchronizer,env DBC_LEVEL=dbc_die_port DBC_INPUT=$(SELFTEST)/bad_targets.odb $(CHECK_OPENROAD) scripts/check_targets.tcl) || status=1; \
+	$(call expect_failure,unstitched chains,$(SELFTEST)/unstitched.log,FAIL  every scan flip-flop on exactly one chain|FAIL  chains at most 500,env DBC_LEVEL=dbc_die_port DBC_INPUT=$(TARGETS_SELFTEST_UNSTITCHED) $(CHECK_OPENROAD) scripts/check_targets.tcl) || status=1; \
+	env DBC_INPUT=$(TARGETS_SELFTEST_TOP) DBC_OUTPUT=$(SELFTEST)/bad_keepout.odb \
+	  $(CHECK_OPENROAD) scripts/break_keepout.tcl > $(SELFTEST)/break_keepout.log 2>&1 || status=1; \
+	$(call expect_failure,route in the keep-out,$(SELFTEST)/bad_keepout.log,FAIL  no strap or route on M1 to M7 in the keep-out,env DBC_LEVEL=dbc_top DBC_INPUT=$(SELFTEST)/bad_keepout.odb DBC_MAX_LAYER=M7 $(CHECK_OPENROAD) scripts/check_floorplan.tcl) || status=1; \
+	$(call expect_failure,no clock tree,$(SELFTEST)/no_tree.log,FAIL  clock tree built,$(DIE_ENV) DBC_LEVEL=dbc_die_port DBC_INPUT=$(TARGETS_SELFTEST_PLACED) DBC_CORNER=slow DBC_SPEF= $(CHECK_OPENROAD) scripts/check_port_clocks.tcl) || status=1; \
+	env DBC_INPUT=$(TARGETS_SELFTEST_CTS) DBC_OUTPUT=$(SELFTEST)/bad_clocks.odb \
+	  $(CHECK_OPENROAD) scripts/break_port_clocks.tcl > $(SELFTEST)/break_port_clocks.log 2>&1 || status=1; \
+	$(call expect_failure,unclocked and delayed port registers,$(SELFTEST)/bad_clocks.log,FAIL  every port register reached by exactly one clock|u_die_tx.die_tx_valid,$(DIE_ENV) DBC_LEVEL=dbc_die_port DBC_INPUT=$(SELFTEST)/bad_clocks.odb DBC_CORNER=slow DBC_SPEF= $(CHECK_OPENROAD) scripts/check_port_clocks.tcl) || status=1; \
+	grep -h "insertion_max_ps" $(SELFTEST)/bad_clocks.log | sed 's/^/    /'; \
+	if [ $$status -eq 0 ]; then echo "check-targets-selftest: PASS"; else echo "check-targets-selftest: FAIL"; fi; \
+	exit $$status
+
+# Flat timing
+
+FLAT_OUT ?= build/flat/final
+FLAT_TOP_NETLIST ?= build/signoff/dbc_top/layout/final.v
+FLAT_PARTITION_NETLIST ?= build/signoff/dbc_die_port/layout/final.v
+FLAT_TOP_SPEF ?= build/signoff/dbc_top/parasitics
+FLAT_PARTITION_SPEF ?= build/signoff/dbc_die_port/parasitics
+FLAT_CLOCK_TREE_BUILT ?= 1
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+.PHONY: flat-timing flat-timing-placed flat-timing-selftest
+flat-timing:
+	@scripts/flat_timing.sh $(FLAT_OUT) $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
+	  $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_CLOCK_TREE_BUILT) "$(FLAT_MODES)" "$(FLAT_CORNERS)" && \
+	  echo "flat-timing: PASS" || { echo "flat-timing: FAIL"; exit 1; }
+
+# Before the levels are routed: netlists and parasitics estimated from the
+# placed databases, with ideal clocks. Clock nets have no estimate, so this
+# run fails on them by design and is read for its slack only.
+PLACED := build/flat/placed
+flat-timing-placed:
+	@mkdir -p $(PLACED)/dbc_die_port $(PLACED)/dbc_top
+	@for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) process=SS ;; fast) process=FF ;; *) process=TT ;; esac; \
+	  $(DIE_ENV) DBC_CORNERS=$$corner DBC_INPUT=$(DIE)/place.odb DBC_SDC=constraints/dbc_die_port_func.sdc \
+	    DBC_NETLIST=$(PLACED)/dbc_die_port/final.v DBC_SPEF=$(PLACED)/dbc_die_port/$$process.spef \
+	    $(CHECK_OPENROAD) scripts/flat_estimate.tcl > $(PLACED)/dbc_die_port/$$corner.log 2>&1 || exit 1; \
+	  $(TOP_ENV) DBC_CORNERS=$$corner DBC_INPUT=$(TOP)/place.odb DBC_SDC=constraints/dbc_top_func.sdc \
+	    DBC_NETLIST=$(PLACED)/dbc_top/final.v DBC_SPEF=$(PLACED)/dbc_top/$$process.spef \
+	    $(CHECK_OPENROAD) scripts/flat_estimate.tcl > $(PLACED)/dbc_top/$$corner.log 2>&1 || exit 1; \
+	done
+	@scripts/flat_timing.sh $(PLACED)/timing $(PLACED)/dbc_top/final.v $(PLACED)/dbc_die_port/final.v \
+	  $(PLACED)/dbc_top $(PLACED)/dbc_die_port 0 "$(FLAT_MODES)" "$(FLAT_CORNERS)" || true
+
+# Three bad inputs, each in one flat session (func, slow): a missing
+# partition SPEF, a partition SPEF cut after its first net, and a clock of
+# 300 ps
+FLAT_SELFTEST := build/flat/selftest
+flat_session = env DBC_SCOPE=flat DBC_MODE=func DBC_CORNER=slow DBC_PLATFORM=build/platform/asap7 \
+  DBC_TOP_NETLIST=$(FLAT_TOP_NETLIST) DBC_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  DBC_TOP_SPEF=$(FLAT_TOP_SPEF)/SS.spef DBC_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) DBC_REPORTS=$(FLAT_SELFTEST)
+
+flat-timing-selftest:
+	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
+	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_PARTITION_SPEF)/SS.spef > $(FLAT_SELFTEST)/one_net.spef
+	@printf '%s\n' '# Self-test only: func mode at a 300 ps clock' 'set_case_analysis 0 [get_ports scan_en]' \
+	  'set_case_analysis 0 [get_ports test_mode]' 'set mode_clk_period 300' 'source constraints/dbc_top.sdc' \
+	  > $(FLAT_SELFTEST)/tight_func.sdc
+	@status=0; \
+	$(call expect_failure,missing partition SPEF,$(FLAT_SELFTEST)/missing.log,flat_timing: FAIL$(,) missing file,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/absent.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,partition SPEF cut after one net,$(FLAT_SELFTEST)/one_net.log,unannotated drivers with loads,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/one_net.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,clock of 300 ps,$(FLAT_SELFTEST)/tight.log,flat_timing: miss$(,) negative slack,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/tight_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	if [ $$status -eq 0 ]; then echo "flat-timing-selftest: PASS"; else echo "flat-timing-selftest: FAIL"; fi; \
+	exit $$status
+
