@@ -17,6 +17,13 @@ The picture is the top after placement (run `top-place-d5` in
 ingest FIFO and epoch-table macros in the west column, the spine between the
 northern and southern partitions and the keep-out in the north-east corner.
 
+## State at commit 98da838 and after
+
+- `dbc_die_port` is routed to GDS (0 router violations) and was run through `signoff run`: 25 checks pass. Still open: hold -2.98 ps on two scan endpoints at the fast corner, VSS drop 0.574% against its 0.5% share, and the missing `runs/signoff.csv` row. Not signed off.
+- `dbc_top` has not passed its clock tree, so it has no routed database, GDS or sign-off run. The causes and the fixes written for them are listed in `signoff/pending`.
+- Coverage is 100% of lines and branches at both levels (runs/coverage.rst) and runs in CI.
+- RTL is not frozen: the bench run `apb_read_reset` shows an APB read that ends without `apb_pslverr` when a core reset falls during the acknowledge's crossing.
+
 ## Status
 
 This is the trial netlist: the specification, the protocol models, the full
