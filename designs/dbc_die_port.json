@@ -63,7 +63,8 @@
       "+test=apb_reset",
       "+test=wrap",
       "+test=apb_access",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=apb_read_reset"
     ]
   },
   "spec": "doc/specification.rst",

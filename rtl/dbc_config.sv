@@ -75,7 +75,6 @@ module dbc_config
     if (!rst_n) begin
       armed <= 1'b0;
       apb_acknowledge <= 1'b0;
-      apb_rdata <= '0;
     end else begin
       if (!request_sync) begin
         armed <= 1'b1;
@@ -85,9 +84,14 @@ module dbc_config
       end else if (!request_sync) begin
         apb_acknowledge <= 1'b0;
       end
-      if (access) begin
-        apb_rdata <= read_value;
-      end
+    end
+  end
+
+  // The read holding register has no reset. A core reset that starts while the
+  // acknowledge is crossing to pclk must not change the value the slave takes.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      apb_rdata <= read_value;
     end
   end
 
