@@ -24,12 +24,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# A timing view for the top is written with timing_view set, so that write_timing_model
-# does not count the clock driver into every arc.
+# A timing view for the top is written with timing_view set and no driving
+# cell, since write_timing_model would count a driver into every arc.
 if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
 
@@ -37,13 +37,18 @@ if {![info exists timing_view] || !$timing_view} {
 set clk_arrival [at_mean_arrival clk]
 
 # Die port
-# The die-to-die adapters sit at the die edge.
+# The die-to-die adapters sit at the die edge, and the die pins are wired straight to
+# these ports with no room for a cell between. At the fast corner the top clocks its
+# registers up to 72 ps ahead of ours (the slow corner is balanced), so the die inputs
+# keep 50 ps more hold inside the partition. Each die output drives the top's wire to
+# the die pin and the pin's 4 fF, about 12 fF in all.
 set die_inputs [get_ports {die_tx_credit die_rx_valid die_rx_version* die_rx_nak}]
 set die_outputs [get_ports {die_tx_valid die_tx_data* die_tx_mask* die_tx_addr* die_tx_version*}]
 set_input_delay {*}$clk_arrival -max 470 $die_inputs
-set_input_delay {*}$clk_arrival -min 0 $die_inputs
+set_input_delay {*}$clk_arrival -min -50 $die_inputs
 set_output_delay {*}$clk_arrival -max 470 $die_outputs
 set_output_delay {*}$clk_arrival -min 0 $die_outputs
+set_load 12 $die_outputs
 
 # Spine inputs
 # The fan-out register in the top drives up to 150 um of bus, and the elastic-buffer entries

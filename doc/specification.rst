@@ -465,10 +465,25 @@ and all partitions leave reset at the same edge, edge 5 after ``rst_n`` rises
 credits at edge 6 or later. In ``test_mode`` each synchronizer and reset stage
 is bypassed, so scan controls the reset.
 
+The top's clock tree drives the partitions' clock pins from its macro tree
+and its own registers from a separate register tree. Each partition clocks
+its registers a tree's depth after its pin: 211 to 270 ps at the slow corner
+and 129 to 169 ps at the fast one, as its timing views give. The tree stage
+and again the balance stage after a global route add buffers ahead of the
+top's register tree until the partitions' mean register latency is within
+15 ps of the top's at the slow corner. The two trees scale differently, so at
+the fast corner the partitions' registers still come 50 to 70 ps after the
+top's (49 ps at the top's global route, 72 ps on the tree stage's estimate). The die inputs are wired straight from the die pins to the partition
+pins with no room for a cell, so the partition keeps 50 ps of extra hold on
+them (``set_input_delay -min -50``). Each die output sees the top's wire and
+the die pin, about 12 fF, which the partition's SDC gives as its load.
+
 The APB crossing uses a four-phase request and acknowledge handshake. The
 ``pclk`` side holds the address, write data and direction stable while its
 request is high. The ``clk`` side acts once on each request, captures the read
-data into a holding register and raises its acknowledge. The read data is
+data into a holding register, which has no reset, and raises its
+acknowledge. A core reset that starts while the acknowledge is crossing to
+``pclk`` therefore leaves the value that the ``pclk`` side takes unchanged. The read data is
 taken on the ``pclk`` side only after the acknowledge has been synchronized, so
 it is stable when sampled. After a core reset the ``clk`` side acts on a request
 only after it has seen the request low once, so an access that met the reset is
@@ -544,8 +559,11 @@ buffers below the keep-out. Die 1's pins stay west of the keep-out.
 
 The spine carries only the 360-bit bus and the eastern partitions' valids and
 credits, 364 nets. It has no rows. Its 10 um offer 641 tracks on M2, M4 and M6,
-or 481 after the 25% global-route reserve, so it is 76% full. Each bus run is
-under 150 um and needs no repeater in the spine. The eastern partitions'
+or 481 after the 25% global-route reserve, so it is 76% full. Each bus bit
+reaches all four partitions, about 300 um end to end, so a repeater for each
+bit (``bus_repeater*``, 362 with the eastern valids) is fixed in the middle
+channel beside the spine and drives the eastern partitions' pins. Each bus run
+is then under 150 um and needs no repeater in the spine. The eastern partitions'
 returns, enables, clock and reset leave at the west end of their spine edge,
 run down the middle channel and west along the south channel, which also
 carries scan. The top routes signals on M1 to M7 and power on M8 and M9.

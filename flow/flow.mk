@@ -14,6 +14,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 PLATFORM_COPY := build/platform/asap7
 PLATFORM_KEY := build/platform/asap7.key
 SETUP := flow/scripts/setup.tcl
+EXTRACT := flow/scripts/extract_rc.tcl flow/scripts/extract.tcl
 
 # Synthesis reads the platform's DONT_USE_CELLS, which its config.mk
 # overwrites, so the list goes on ORFS's command line. DFFHQx4 has no scan twin.
@@ -65,10 +66,10 @@ DIE_FUNC_SDC := constraints/dbc_die_port_func.sdc
 DIE_ORFS := build/flow/results/asap7/dbc_die_port/base
 DIE_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(DIE_SDC) DBC_FUNC_SDC=$(DIE_FUNC_SDC) \
   DBC_MACRO_LIBS=$(PLATFORM_COPY)/lib/NLDM/fakeram_256x64.lib DBC_REPORTS=$(DIE)/reports \
-  DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M6 DBC_SETUP_CHECK=fail DBC_HOLD_MARGIN=10
+  DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M6 DBC_SETUP_CHECK=fail DBC_HOLD_MARGIN=20 DBC_M5_PITCH=2.7
 
 .PHONY: synth-die-port floorplan-die-port pdn-die-port scan-die-port global-place-die-port stitch-die-port place-die-port
-.PHONY: cts-die-port groute-die-port droute-die-port final-die-port abstract-die-port image-die-port
+.PHONY: cts-die-port groute-die-port droute-die-port eco-die-port final-die-port abstract-die-port image-die-port
 synth-die-port: platform
 	@$(STAGE) $(DIE)/synth.key $(PLATFORM_KEY) $(DIE_RTL) $(DIE_SDC) \
 	  flow/dbc_die_port/config.mk flow/scripts/run_synth.sh -- \
@@ -117,9 +118,16 @@ droute-die-port: groute-die-port
 	@$(STAGE) $(DIE)/droute.key $(DIE)/groute.key $(SETUP) flow/scripts/droute.tcl -- \
 	  $(RUN) $(DIE)/droute $(DIE_ENV) DBC_INPUT=$(DIE)/groute.odb $(OPENROAD) flow/scripts/droute.tcl
 
-final-die-port: droute-die-port
-	@$(STAGE) $(DIE)/final.key $(DIE)/droute.key $(SETUP) flow/scripts/finish.tcl flow/scripts/stream_gds.sh -- \
-	  bash -c '$(RUN) $(DIE)/final $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
+# Hold and setup misses left after routing, against extracted parasitics
+eco-die-port: droute-die-port
+	@$(STAGE) $(DIE)/eco.key $(DIE)/droute.key $(SETUP) $(EXTRACT) flow/scripts/eco.tcl $(DIE_SDC) -- \
+	  bash -c '$(RUN) $(DIE)/eco_rc.spef $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
+	  $(RUN) $(DIE)/eco $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb DBC_SPEF=$(DIE)/eco_rc.spef DBC_ECO_HOLD_MARGIN=10 \
+	  $(OPENROAD) flow/scripts/eco.tcl'
+
+final-die-port: eco-die-port
+	@$(STAGE) $(DIE)/final.key $(DIE)/eco.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl flow/scripts/stream_gds.sh -- \
+	  bash -c '$(RUN) $(DIE)/final $(DIE_ENV) DBC_INPUT=$(DIE)/eco.odb $(OPENROAD) flow/scripts/finish.tcl && \
 	  flow/scripts/stream_gds.sh dbc_die_port $(DIE)/final.def $(DIE)/final.gds \
 	  "$(CELL_LEFS) $(PLATFORM_COPY)/lef/fakeram_256x64.lef" "$(CELL_GDS)"'
 
@@ -127,13 +135,13 @@ final-die-port: droute-die-port
 # corner. The top's flow reads the slow and fast views, and sign-off the
 # typical one as well.
 abstract-die-port: final-die-port
-	@$(STAGE) $(DIE)/abstract_slow.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	@$(STAGE) $(DIE)/abstract_slow.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/abstract.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/dbc_die_port_slow.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=slow DBC_VIEW_LEF=$(DIE)/dbc_die_port.lef $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) $(DIE)/abstract_fast.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	@$(STAGE) $(DIE)/abstract_fast.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/abstract.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/dbc_die_port_fast.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=fast $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) $(DIE)/abstract_typical.key $(DIE)/final.key $(SETUP) flow/scripts/abstract.tcl $(DIE_SDC) -- \
+	@$(STAGE) $(DIE)/abstract_typical.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/abstract.tcl $(DIE_SDC) -- \
 	  $(RUN) $(DIE)/dbc_die_port_typ.lib $(DIE_ENV) DBC_INPUT=$(DIE)/final.odb \
 	  DBC_CORNERS=typical $(OPENROAD) flow/scripts/abstract.tcl
 
@@ -186,7 +194,7 @@ TOP_CI_RTL := $(call json_files,design.json)
 TOP_RTL := $(filter-out $(filter-out rtl/dbc_pkg.sv,$(DIE_RTL)),$(TOP_CI_RTL))
 TOP_SDC := constraints/dbc_top.sdc
 TOP_FUNC_SDC := constraints/dbc_top_func.sdc
-# From the clock tree on, the top's flow holds test_mode and leaves scan setup to shift mode
+# From placement on, the top's flow holds test_mode and leaves scan setup to shift mode
 TOP_FLOW_SDC := constraints/dbc_top_flow.sdc
 TOP_ORFS := build/flow/results/asap7/dbc_top/base
 TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
@@ -196,8 +204,8 @@ TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(T
   DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
-.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top cts-top groute-top droute-top
-.PHONY: final-top image-top
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top cts-top balance-top groute-top droute-top
+.PHONY: eco-top final-top image-top
 synth-top: abstract-die-port
 	@$(STAGE) $(TOP)/synth.key $(PLATFORM_KEY) $(TOP_VIEWS) $(TOP_RTL) $(TOP_SDC) \
 	  flow/dbc_top/config.mk flow/scripts/run_synth.sh -- \
@@ -229,8 +237,8 @@ stitch-top: global-place-top
 	  $(OPENROAD) flow/scripts/scan_stitch.tcl
 
 place-top: stitch-top
-	@$(STAGE) $(TOP)/place.key $(TOP)/stitch.key $(SETUP) flow/scripts/place.tcl $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/place $(TOP_ENV) DBC_INPUT=$(TOP)/stitch.odb $(OPENROAD) flow/scripts/place.tcl
+	@$(STAGE) $(TOP)/place.key $(TOP)/stitch.key $(SETUP) flow/scripts/place.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
+	  $(RUN) $(TOP)/place $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/stitch.odb $(OPENROAD) flow/scripts/place.tcl
 
 image-top: place-top
 	@$(STAGE) $(TOP)/image.key $(TOP)/place.key flow/scripts/save_image.tcl flow/scripts/save_image_view.tcl -- \
@@ -241,10 +249,15 @@ cts-top: place-top
 	  $(RUN) $(TOP)/cts $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/place.odb DBC_BLOCK_BALANCE=1 \
 	  $(OPENROAD) flow/scripts/cts.tcl
 
-groute-top: cts-top
-	@$(STAGE) $(TOP)/groute.key $(TOP)/cts.key $(SETUP) flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
+# The tree's balance again, on global-route parasitics
+balance-top: cts-top
+	@$(STAGE) $(TOP)/balance.key $(TOP)/cts.key $(SETUP) flow/scripts/balance.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	  $(RUN) $(TOP)/balance $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb $(OPENROAD) flow/scripts/balance.tcl
+
+groute-top: balance-top
+	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
 	  flow/scripts/congestion_view.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb DBC_SPINE_REPORT=1 \
+	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/balance.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
 	  $(OPENROAD) flow/scripts/groute.tcl
 	@cp $(TOP)/groute_congestion.png runs/images/dbc_top_groute_congestion.png
@@ -255,10 +268,16 @@ droute-top: groute-top
 	@$(STAGE) $(TOP)/droute.key $(TOP)/groute.key $(SETUP) flow/scripts/droute.tcl -- \
 	  $(RUN) $(TOP)/droute $(TOP_ENV) DBC_INPUT=$(TOP)/groute.odb $(OPENROAD) flow/scripts/droute.tcl
 
-final-top: droute-top
-	@$(STAGE) $(TOP)/final.key $(TOP)/droute.key $(DIE)/final.key $(SETUP) flow/scripts/finish.tcl \
+eco-top: droute-top
+	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/eco.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
+	  $(RUN) $(TOP)/eco $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
+	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl'
+
+final-top: eco-top
+	@$(STAGE) $(TOP)/final.key $(TOP)/eco.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl \
 	  flow/scripts/stream_gds.sh -- \
-	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/finish.tcl && \
+	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/eco.odb $(OPENROAD) flow/scripts/finish.tcl && \
 	  flow/scripts/stream_gds.sh dbc_top $(TOP)/final.def $(TOP)/final.gds \
 	  "$(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) $(DIE)/dbc_die_port.lef" \
 	  "$(CELL_GDS) $(DIE)/final.gds"'

@@ -2,12 +2,14 @@
 source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
 
-# The SDC leaves out the clock port's driving cell for a timing view, since
-# write_timing_model would count it into every arc.
+source flow/scripts/extract_rc.tcl
+extract_corners [file rootname $::env(DBC_OUTPUT)].spef
+
+# The SDC leaves out the driving cells for a timing view, since
+# write_timing_model would count them into every arc.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints $::env(DBC_SDC)
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 
 set corner $::env(DBC_CORNERS)
 if {[info exists ::env(DBC_VIEW_LEF)]} {

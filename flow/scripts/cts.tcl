@@ -84,21 +84,17 @@ foreach iterm $sram_clocks {
 global_connect
 detailed_placement
 
-# Port budgets follow the tree: the SDC is read again with the tree built,
-# so that its input and output delays take the registers' mean arrival.
-set ::clock_tree_built 1
-read_constraints $::env(DBC_SDC)
-estimate_parasitics -placement
-
 # Hardened partitions clock their registers a tree's depth after their
 # clock pin, and the tree builder gave the top's registers no matching
 # delay, so die inputs missed hold by 64 ps at the partition pins. Buffers
 # ahead of the top's register tree bring the top's mean latency to the
 # partitions' at the slow corner.
 if {[info exists ::env(DBC_BLOCK_BALANCE)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   set view [read [open $::env(DBC_BLOCK_LIB_SLOW)]]
-  regexp {min_clock_tree_path;[^(]*values\("([0-9.]+)"\)} $view -> internal_min
-  regexp {max_clock_tree_path;[^(]*values\("([0-9.]+)"\)} $view -> internal_max
+  regexp {min_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_min
+  regexp {max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_max
   set internal [expr {($internal_min + $internal_max) / 2 * 1e-12}]
   set register_root [[[$block findNet clk_regs] getFirstOutput] getInst]
   set balance_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -145,8 +141,14 @@ if {[info exists ::env(DBC_BLOCK_BALANCE)]} {
     estimate_parasitics -placement
   }
   detailed_placement
-  estimate_parasitics -placement
 }
+
+# Port budgets follow the tree: the SDC is read again with the tree built,
+# so that its input and output delays take the registers' mean arrival. It
+# is read once only, since a delay with a reference pin can't be replaced.
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
+estimate_parasitics -placement
 
 puts "\n=== clock tree, before repair ==="
 report_clock_skew

@@ -1,8 +1,6 @@
 # Fill, connect supplies, and write the final database, DEF and netlist
 source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(DBC_SDC)
 set reports $::env(DBC_REPORTS)
 file mkdir $reports
 
@@ -16,8 +14,12 @@ write_db $::env(DBC_OUTPUT)
 write_def $final.def
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $final.v
 
-# Timing on extracted parasitics, one corner at a time as sign-off reads them
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+# Timing on extracted parasitics. The SDC is read after extraction, so that
+# the port budgets count from the register nearest the extracted mean.
+source flow/scripts/extract_rc.tcl
+extract_corners $final.spef
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
 puts "\n=== final, extracted ==="
 report_design_area
 report_vt_share

@@ -369,6 +369,82 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $planned return and control buffers at the foot of the middle channel"
 
+# Bus repeaters for the eastern partitions. Each bus bit reaches all four
+# partitions, about 300 um end to end, which no single driver serves. A
+# repeater per bit, fixed in the middle channel beside the spine, drives
+# the eastern pins, so that neither half of the net runs past 150 um. The
+# eastern partitions' own valids get one as well.
+# Repeaters take 20-site slots as above, alternately north and south of the
+# spine and nearest to it first.
+set bus_pins {^(spine_valid|spine_delta\[[0-9]+\])$}
+set east_loads [dict create]
+foreach name {u_die_port1 u_die_port3} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net != "NULL" && [regexp $bus_pins $pin]} {
+      dict lappend east_loads [$net getName] "$name/$pin"
+    }
+  }
+}
+set bus_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $foot_x0 || [$box xMin] >= $east_x} {
+    continue
+  }
+  if {[$box yMin] >= $north_y} {
+    lappend bus_rows [list [expr {[$box yMin] - $north_y}] $row]
+  } elseif {[$box yMax] <= $spine_low && [$box yMin] >= $south_y} {
+    lappend bus_rows [list [expr {$spine_low - [$box yMax]}] $row]
+  }
+}
+set bus_rows [lsort -integer -index 0 $bus_rows]
+set bus_slots {}
+foreach entry $bus_rows {
+  set row [lindex $entry 1]
+  set box [$row getBBox]
+  set row_y [$box yMin]
+  set site_width [[$row getSite] getWidth]
+  set slot [expr {20 * $site_width}]
+  set origin [$box xMin]
+  set start [expr {max($origin, $foot_x0)}]
+  set x [expr {$origin + ($start - $origin + $site_width - 1) / $site_width * $site_width}]
+  set taken [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+  while {$x + $slot <= min([$box xMax], $east_x)} {
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $slot > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend bus_slots [list $x $row_y [$row getOrient] $site_width]
+    }
+    set x [expr {$x + $slot}]
+  }
+}
+if {[dict size $east_loads] > [llength $bus_slots]} {
+  error "floorplan: [dict size $east_loads] bus repeaters for [llength $bus_slots] slots in the middle channel"
+}
+set repeaters 0
+dict for {net loads} $east_loads {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name bus_repeater
+  lassign [split [lindex $loads 0] /] load_inst load_pin
+  set driver [[[[$block findInst $load_inst] findITerm $load_pin] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if {![string match bus_repeater* [$inst getName]]} {
+    error "floorplan: no repeater found for $net"
+  }
+  lassign [lindex $bus_slots $repeaters] x y orient site_width
+  $inst setOrient $orient
+  $inst setLocation [expr {$x + 2 * $site_width}] $y
+  $inst setPlacementStatus FIRM
+  incr repeaters
+}
+puts "floorplan: $repeaters bus repeaters in the middle channel beside the spine"
+
 # Macros inside the die and apart, none in the keep-out
 set die [$block getDieArea]
 set macros {}

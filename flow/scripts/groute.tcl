@@ -1,9 +1,6 @@
 # Global route, then repair on global-route parasitics
 source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(DBC_SDC)
-apply_dont_use
 set reports $::env(DBC_REPORTS)
 file mkdir $reports
 
@@ -12,13 +9,20 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 
+# The SDC comes after the parasitics, so that the port budgets count from
+# the register nearest the mean with routed wires
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
+apply_dont_use
+
 puts "\n=== global route, before repair ==="
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repairs move cells, and only the nets that they touch are routed again
-repair_design
+# Repairs move cells, and only the nets that they touch are routed again.
+# Slew after detailed routing came out up to 40 ps over the estimate here.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt

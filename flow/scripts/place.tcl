@@ -16,7 +16,7 @@ check_placement -verbose
 estimate_parasitics -placement
 write_db $::env(DBC_OUTPUT)
 
-# Reports with the flow's SDC, which leaves scan_en and test_mode free
+# Reports with the stage's SDC
 puts "\n=== placement ==="
 report_design_area
 report_vt_share

@@ -5,6 +5,8 @@ read_stage_db $::env(DBC_INPUT)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set max_length 500
 
 # The clock port behind a register, through clock gates and buffers
@@ -47,9 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 # A port buffer placed at its pin, left for detailed placement to legalize
-proc port_buffer { name term } {
+proc port_buffer { name term {master ""} } {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::buffer_master $name]
+  if {$master == ""} {
+    set master $::buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   set box [$term getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
@@ -127,8 +132,9 @@ foreach entry $::env(DBC_SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # The RTL ties each scan output low: its tie cell gives way to the
-    # output buffer from the last QN
+    # The RTL ties each scan output low: its tie cell gives way to a gate
+    # from the last QN and a port buffer. The gate holds the pin low in
+    # functional mode, since most chains end on a data register without reset.
     set tied_net [$out_term getNet]
     $out_term disconnect
     if {[llength [$tied_net getBTerms]] == 0} {
@@ -142,8 +148,13 @@ foreach entry $::env(DBC_SCAN_CHAINS) {
     }
     set out_net [odb::dbNet_create $block scan_out_buffered_$out_index]
     $out_term connect $out_net
+    set gate [port_buffer scan_out_gate_$out_index $out_term $gate_master]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$out_index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
     set buffer [port_buffer scan_out_buffer_$out_index $out_term]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $out_net
 
     puts $listing "$chain_total scan_in\[$in_index\] scan_out\[$out_index\] $clock [llength $order]"

@@ -40,10 +40,11 @@ foreach corner $corners {
   }
 }
 
-# Partition M5 straps, shared by the pin slots and the power grid
+# M5 straps, shared by the pin slots and the power grid. The partition
+# halves the pitch (DBC_M5_PITCH) to keep its static drop within its share.
 set grid_m5_width 0.12
 set grid_m5_spacing 0.072
-set grid_m5_pitch 5.4
+set grid_m5_pitch [expr {[info exists ::env(DBC_M5_PITCH)] ? $::env(DBC_M5_PITCH) : 5.4}]
 set grid_m5_offset 0.3
 
 proc read_stage_db { path } {

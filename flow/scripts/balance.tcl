@@ -1,0 +1,94 @@
+# Clock balance between the top's registers and the partitions', on
+# global-route parasitics
+source flow/scripts/setup.tcl
+read_stage_db $::env(DBC_INPUT)
+set block [ord::get_db_block]
+
+# The tree stage balances on placement estimates. The partitions' clock
+# pins hang on a few long macro-tree nets, which run longer once routed, so
+# the two register groups are compared again here and the top's register
+# tree gets more buffers ahead of its root where the partitions' registers
+# are still later.
+pin_access
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
+
+set view [read [open $::env(DBC_BLOCK_LIB_SLOW)]]
+regexp {min_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_min
+regexp {max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_max
+set internal(slow) [expr {($internal_min + $internal_max) / 2 * 1e-12}]
+set view [read [open $::env(DBC_BLOCK_LIB_FAST)]]
+regexp {min_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_min
+regexp {max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} $view -> internal_max
+set internal(fast) [expr {($internal_min + $internal_max) / 2 * 1e-12}]
+
+# Mean register latency of the partitions less that of the top, in ps
+proc register_gap { corner } {
+  set top_sum 0.0
+  set top_count 0
+  set block_sum 0.0
+  set block_count 0
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock != "clk"} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set cell [[[$pin instance] cell] name]
+      set latency [dict get $corners $corner]
+      if {$cell == "dbc_die_port"} {
+        set block_sum [expr {$block_sum + $latency + $::internal($corner)}]
+        incr block_count
+      } elseif {![string match fake* $cell]} {
+        set top_sum [expr {$top_sum + $latency}]
+        incr top_count
+      }
+    }
+  }
+  if {$block_count == 0 || $top_count == 0} {
+    error "balance: no partition or no top register on clk"
+  }
+  return [expr {($block_sum / $block_count - $top_sum / $top_count) * 1e12}]
+}
+
+# The front of the top's register tree, ahead of any balance buffer that
+# the tree stage added
+set register_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+while 1 {
+  set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+  if {$driver == "NULL" || ![string match balance_buffer* [[$driver getInst] getName]]} {
+    break
+  }
+  set register_root [$driver getInst]
+}
+set balance_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set first [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] balance_buffer*]]
+for {set count 0} {$count <= 20} {incr count} {
+  set gap [register_gap slow]
+  puts [format "balance: partitions' registers %.1f ps after the top's at the slow corner, %.1f ps at the fast (%d buffers added)" \
+    $gap [register_gap fast] $count]
+  if {$gap < 15} {
+    break
+  }
+  global_route -start_incremental
+  set input [$register_root findITerm A]
+  set net [$input getNet]
+  set index [expr {$first + $count}]
+  set buffer [odb::dbInst_create $block $balance_buffer balance_buffer_$index]
+  set box [$register_root getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set balanced [odb::dbNet_create $block balance_clk_$index]
+  $balanced setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $balanced
+  $input connect $balanced
+  set register_root $buffer
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+write_db $::env(DBC_OUTPUT)

@@ -1,0 +1,84 @@
+# Timing ECO on the routed database
+source flow/scripts/setup.tcl
+read_stage_db $::env(DBC_INPUT)
+set reports $::env(DBC_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Parasitics extracted in a session of their own, since extraction drops
+# the router's patches. The SDC comes after them, so that the port budgets
+# count from the register nearest the extracted mean.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(DBC_SPEF)
+}
+set ::clock_tree_built 1
+read_constraints $::env(DBC_SDC)
+apply_dont_use
+puts "\n=== eco, before repair ==="
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set hold_margin [expr {$::env(DBC_ECO_HOLD_MARGIN) * 1e-12}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance misses"
+
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} {
+  puts "eco: no miss, database unchanged"
+  write_db $::env(DBC_OUTPUT)
+  exit
+}
+
+# Existing cells stay where they are. Only new and resized cells move, and
+# only their nets are routed again.
+set masters [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+if {$electrical > 0} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
+if {$hold_slack < $hold_margin} {
+  repair_timing -hold -hold_margin $::env(DBC_ECO_HOLD_MARGIN) -max_buffer_percent 5
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -skip_pin_swap
+}
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells added, %d nets routed again" \
+  [expr {[llength [$block getInsts]] - [dict size $masters]}] [llength $touched]]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+write_db $::env(DBC_OUTPUT)
+report_design_area
