@@ -6,9 +6,10 @@ setup at the slow corner with 5% OCV, 10% more on the typical-only SRAM
 views and 30 ps of uncertainty, with ideal clocks: ``func`` holds
 ``scan_en`` and ``test_mode`` at 0 as that mode's SDC does, ``flow`` is the
 flow's SDC, which leaves them free. Hold is the fast corner before any clock
-tree, for reference only. Overflow is FastRoute's total; a route marked
-"3 it." was a diagnosis with three congestion iterations. No run reached
-detailed routing, so there is no DRC count. Area is ``report_design_area``
+tree, for reference only, and after the tree in the notes. Overflow is
+FastRoute's total; a route marked "3 it." was a diagnosis with three
+congestion iterations. From ``die-signoff-1`` on, a partition's WNS and hold
+are sign-off's own figures. Area is ``report_design_area``
 with the macros and, at the top, the partitions' outlines.
 
 .. list-table::
@@ -195,3 +196,103 @@ with the macros and, at the top, the partitions' outlines.
      - not run
      - 52,049
      - top global route; spine 68%, func -0.734 at the route, hold -0.015
+   * - die-route-1
+     - partition
+     - GDS, sign-off
+     - +0.020
+     - 
+     - 
+     - 0
+     - 0
+     - 12,159 die
+     - die_port_clock_tree; sign-off FAIL on hold -0.003 (FF), VSS drop 0.574%, record
+   * - top-cts-1
+     - top
+     - clock tree
+     - +0.027
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - top_route; hold -0.064 at the die inputs, 829 hold buffers
+   * - top-groute-2
+     - top
+     - global route, crashed
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - top_route; 48 min of repair on test_mode paths, then signal 11 in pin access
+   * - die-signoff-1
+     - partition
+     - GDS, sign-off
+     - +0.005
+     - +0.005
+     - 0
+     - 0
+     - 0
+     - 12,159 die
+     - die_port_signoff; M5 pitch 2.7 um, hold margin 20 ps; FAIL electrical (slew, scan_out buffers)
+   * - die-signoff-3
+     - partition
+     - GDS, sign-off
+     - +0.034
+     - +0.034
+     - 0
+     - 0
+     - 0
+     - 12,159 die, 56.2%
+     - die_port_signoff; SIGNOFF PASS, hold +0.011 (FF), drop 0.304%
+   * - top-cts-2
+     - top
+     - clock tree
+     - -0.047
+     - -0.048
+     - 
+     - 
+     - not run
+     - 
+     - top_route; hold -0.029 at die inputs, die outputs -0.048
+   * - top-groute-3
+     - top
+     - global route, stopped
+     - -0.443
+     - -0.443
+     - -87.5
+     - 
+     - not run
+     - 
+     - top_route; 4-pin bus nets of 684 um, stopped in repair
+   * - top-cts-3
+     - top
+     - clock tree
+     - +0.015
+     - +0.016
+     - 0
+     - 
+     - not run
+     - 
+     - top_route; bus repeaters in the middle channel, hold +0.002
+   * - top-groute-4
+     - top
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - top_route; router saw no clock nets, stopped at extra iteration 49
+   * - die-signoff-4
+     - partition
+     - GDS, sign-off
+     - +0.032
+     - +0.032
+     - 0
+     - 0
+     - 0
+     - 12,159 die, 56.2%
+     - die_port_signoff; clock nets seen by the router again; SIGNOFF PASS, hold +0.010 (FF)

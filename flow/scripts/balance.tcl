@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # the two register groups are compared again here and the top's register
 # tree gets more buffers ahead of its root where the partitions' registers
 # are still later.
+read_constraints $::env(DBC_SDC)
 pin_access
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing

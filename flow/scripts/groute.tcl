@@ -4,6 +4,10 @@ read_stage_db $::env(DBC_INPUT)
 set reports $::env(DBC_REPORTS)
 file mkdir $reports
 
+# The router takes its clock nets from the SDC, so the SDC is read first
+# with ideal clocks and again once the parasitics are there
+read_constraints $::env(DBC_SDC)
+
 pin_access
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 100 \
   -allow_congestion -verbose

@@ -1,0 +1,89 @@
+Top clock tree and route
+========================
+
+Runs ``top-cts-1`` to ``top-cts-3`` and ``top-groute-2`` to ``top-groute-4``
+in the run table, and the runs after them listed at the end. The top is built
+on the routed partition's views (LEF, and Liberty for each corner written in a
+session of its own), with the flow SDC from placement on: ``test_mode`` held at
+0 and scan setup left to ``shift`` mode.
+
+First tree and the crash at global route
+----------------------------------------
+
+The first tree (``top-cts-1``, earlier pass) met setup in ``func`` (+27.1 ps)
+and left the die inputs 64 ps short of hold at the partition pins, which the
+top can't buffer, since the die pins are wired straight to them. Its global
+route then spent 48 minutes repairing paths from ``test_mode`` at 0.943 ns
+and crashed in pin access (signal 11). The flow SDC now holds ``test_mode``,
+which both sign-off modes also hold.
+
+Partition budgets
+-----------------
+
+The second tree (``top-cts-2``) missed setup by 47.8 ps and hold by 29.4 ps
+after repair. Both misses lay at the partitions' die ports::
+
+     1   11.2  209.6  732.1  987.4 ^ u_die_port3/die_tx_data[72] (dbc_die_port)
+               209.6    1.8  989.2 ^ die3_tx_data[72] (out)
+                             -47.8   slack (VIOLATED)
+
+                      258.0  258.0   clock network delay (propagated)
+                      181.3  181.3   clock network delay (propagated)
+                      101.1  290.4   library hold time
+                             -29.4   slack (VIOLATED)   die1_rx_version[6] to u_die_port1
+
+The partition had sized its die-output drivers for 4 fF and saw 9 to 11 fF
+here. The hold miss comes from the corners: the partitions' internal tree
+(211 to 270 ps slow, 129 to 169 ps fast) and the top's register tree scale
+differently from the macro tree that feeds the partition pins, so the two
+register groups that meet at the slow corner are about 50 ps apart at the fast
+one. The partition's SDC now loads the die outputs with 12 fF and keeps 50 ps
+of extra hold on the die inputs (``die_port_signoff``).
+
+The spine bus
+-------------
+
+The global route of ``top-cts-2`` (``top-groute-3``) read -759 ps before
+repair and -443 ps after ``repair_design``, and ``repair_timing`` made no
+progress in ten minutes. The worst path was the bus::
+
+     4  114.8  127.4   62.9  710.5 ^ place3575/Y (BUFx3_ASAP7_75t_L)
+              3068.5 1023.1 1733.6 ^ u_die_port0/spine_delta[287] (dbc_die_port)
+                            -609.6   slack (VIOLATED)
+
+    Net net3488 global route wire length: 684.00um
+        Layer M2   : 45.60um   M3 : 57.00um   M4 : 177.27um
+        Layer M5   : 164.16um  M6 : 147.63um  M7 : 92.34um
+
+Each bus bit reaches all four partitions, and one BUFx3 drove all 684 um. Of
+865 failing endpoints, 374 were bus pins and the rest die outputs of the
+eastern partitions. A repeater for each bit now stands in the middle channel
+beside the spine and drives the eastern pins (362 with the eastern valids,
+``flow/scripts/floorplan_top.tcl``). With it the next tree (``top-cts-3``)
+met setup at +16.4 ps and hold at +2.4 ps after repair.
+
+Balance on routed estimates
+---------------------------
+
+The tree stage balances the partitions against the top's register tree on
+placement estimates. The new balance stage measures again after a global
+route and adds buffers ahead of the top's register tree while the partitions'
+registers are more than 15 ps later at the slow corner. On ``top-cts-3``::
+
+    balance: partitions' registers 23.2 ps after the top's at the slow corner, 59.1 ps at the fast (0 buffers added)
+    balance: partitions' registers -2.7 ps after the top's at the slow corner, 43.3 ps at the fast (1 buffers added)
+
+Clock nets at global route
+--------------------------
+
+``top-groute-4`` was stopped at extra iteration 49 of 100. Its log showed
+``Found 0 clock nets``: the stage now read the SDC only after the route, so
+that the port budgets count from routed clock arrivals, and the router then
+treated the clock nets as signals. The SDC is now read twice, first with
+ideal clocks before the route and again with the tree after the parasitics.
+The partition's sign-off run above was made before this fix, and the
+partition was rebuilt with it.
+
+A probe on the same database with a larger M2 reserve (0.5, and 0.15 to 0.35
+above) raised the five-iteration overflow from 6,634 to 16,918, almost all on
+M2 at the west end of the spine, so the reserve stayed at 0.25.
