@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Four-state reset check of dbc_top in Icarus, on the netlists or on the RTL.
 #   scripts/four_state_sim.sh OUT_DIR DIE_NETLIST TOP_NETLIST
+#   scripts/four_state_sim.sh OUT_DIR DIE_NETLIST rtl
 #   scripts/four_state_sim.sh OUT_DIR rtl
-# A netlist given as .odb is written out as Verilog first.
+# The second form puts the partition netlist under the top's RTL. A netlist
+# given as .odb is written out as Verilog first.
 set -euo pipefail
 
 out=$1
@@ -22,16 +24,23 @@ done
 
 # Design sources
 if [[ ${1:-} == rtl ]]; then
-  design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    || fail "could not read design.json"
   echo "four-state-sim: RTL of design.json" | tee -a "$log"
 else
   [[ $# -eq 2 ]] || fail "give the partition and top netlists, or rtl"
   die=$(scripts/netlist_verilog.sh "$1" "$out" die_port) || fail "no partition netlist"
-  top=$(scripts/netlist_verilog.sh "$2" "$out" top) || fail "no top netlist"
   grep -q '^module dbc_die_port\b' "$die" || fail "$die does not define dbc_die_port"
-  grep -q '^module dbc_top\b' "$top" || fail "$top does not define dbc_top"
+  if [[ $2 == rtl ]]; then
+    top=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/dbc_die_port.sv"))') \
+      || fail "could not read design.json"
+    echo "four-state-sim: partition $1 under the top's RTL (partition only)" | tee -a "$log"
+  else
+    top=$(scripts/netlist_verilog.sh "$2" "$out" top) || fail "no top netlist"
+    grep -q '^module dbc_top\b' "$top" || fail "$top does not define dbc_top"
+    echo "four-state-sim: partition $1, top $2" | tee -a "$log"
+  fi
   design="$die $top"
-  echo "four-state-sim: partition $1, top $2" | tee -a "$log"
 fi
 
 # Cell models, also for the RTL's clock gate

@@ -44,6 +44,7 @@ def strip_name(token):
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", lambda m: " " * len(m.group(0)), text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", lambda m: " " * len(m.group(0)), text, flags=re.S)
     return re.sub(r"//[^\n]*", lambda m: " " * len(m.group(0)), text)
 
 
@@ -241,6 +242,7 @@ BUFFER = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)[A-Za-z0-9]*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDFH[A-Za-z0-9]*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG[A-Za-z0-9]*_ASAP7_75t_")
+OUTPUT_GATE_CELL = "AND2x2_ASAP7_75t_L"
 
 
 def back_through_buffers(module, net):
@@ -282,13 +284,33 @@ def clock_port(module, net):
     return None
 
 
+def scan_output_gate(module, out_bit, driver, scan_enable_port):
+    """The AND gate that the scan stage puts before each scan output, with B
+    on scan_en. Returns the net on its A pin and the inversions up to it."""
+    index = out_bit.split("[")[1].rstrip("]")
+    name = f"scan_out_gate_{index}"
+    if driver is None or driver[0] != "pin" or driver[1].name != name or driver[2] != "Y":
+        found = driver[1].cell + " " + driver[1].name if driver and driver[0] == "pin" else "no gate"
+        raise TraceError(f"{module.name}: {out_bit} is not driven by {name} but by {found}")
+    gate = driver[1]
+    if gate.cell != OUTPUT_GATE_CELL:
+        raise TraceError(f"{module.name}: {name} is {gate.cell}, not {OUTPUT_GATE_CELL}")
+    enable = pin_net(gate, "B")
+    enable_driver, _, enable_inversions = back_through_buffers(module, enable) if enable else (None, None, 0)
+    if (enable_driver is None or enable_driver[0] != "port" or enable_driver[1] != scan_enable_port
+            or enable_inversions % 2):
+        raise TraceError(f"{module.name}: B of {name} is not on {scan_enable_port}")
+    return back_through_buffers(module, pin_net(gate, "A"))
+
+
 def trace_module_chain(module, out_bit, in_port):
     """Stages of the chain that ends at out_bit, in shift order, each as
     (instance, inversions between the previous stage and its SI)."""
     stages = []
     seen = set()
     driver, net, inversions = back_through_buffers(module, out_bit)
-    tail_inversions = inversions
+    driver, net, gate_inversions = scan_output_gate(module, out_bit, driver, "scan_en")
+    tail_inversions = inversions + gate_inversions
     while True:
         if driver is None:
             raise TraceError(f"{module.name}: chain to {out_bit} is undriven at {net}")
@@ -350,7 +372,6 @@ def command_chains(arguments):
     cells = [arguments.cells] + arguments.macros
     die, top = load_design(cells, arguments.die, arguments.top)
     problems = []
-    report = []
     chains = []
 
     # Partition chains
@@ -372,6 +393,25 @@ def command_chains(arguments):
     if unchained:
         problems.append(f"partition: {len(unchained)} scan flip-flops on no chain, such as {unchained[0]}")
 
+    # Without a top netlist the four copies are wired as the top's RTL wires
+    # them, which only the simulation then confirms
+    if top is None:
+        for partition in range(PARTITIONS):
+            for k in range(PARTITION_CHAINS):
+                stages, inversions, clocks = die_chains[k]
+                chains.append({
+                    "in": k,
+                    "in_name": f"scan_in[{k}]",
+                    "out": 10 * partition + k,
+                    "length": len(stages),
+                    "inversions": inversions,
+                    "clocks": {"clk"} if clocks == {"clk"} else {None},
+                    "partition": partition,
+                    "first": f"u_die_port{partition}/{stages[0][0].name}" if stages else "",
+                    "last": f"u_die_port{partition}/{stages[-1][0].name}" if stages else "",
+                })
+        return write_chains(arguments, chains, problems, len(scan_flops(die)) * PARTITIONS)
+
     # Top: partition chains behind the top's buffers, then the top's own
     top_chained = set()
     for partition in range(PARTITIONS):
@@ -391,6 +431,10 @@ def command_chains(arguments):
             if driver is None or driver[0] != "port":
                 raise TraceError(f"{instance_name}.scan_in[{block_bit}] is not fed from a top port")
             clock = clock_port(top, pin_net(block, "clk"))
+            enable_driver, _, enable_inversions = back_through_buffers(top, pin_net(block, "scan_en"))
+            if (enable_driver is None or enable_driver[0] != "port" or enable_driver[1] != "scan_en"
+                    or enable_inversions % 2):
+                problems.append(f"{instance_name}.scan_en is not fed from the top's scan_en")
             chains.append({
                 "in": int(in_net.split("[")[1].rstrip("]")) if in_net.startswith("scan_in[") else -1,
                 "in_name": in_net,
@@ -435,7 +479,11 @@ def command_chains(arguments):
     if unchained:
         problems.append(f"top: {len(unchained)} scan flip-flops on no chain, such as {unchained[0]}")
 
-    # Limits
+    return write_chains(arguments, chains, problems, len(scan_flops(die)) * PARTITIONS + len(scan_flops(top)))
+
+
+def write_chains(arguments, chains, problems, total_flops):
+    """Limits on every chain, then the report and the bench's chain table."""
     for chain in chains:
         if chain["length"] == 0:
             problems.append(f"chain {chain['in_name']} -> scan_out[{chain['out']}] holds no flip-flop")
@@ -444,11 +492,11 @@ def command_chains(arguments):
         if len(chain["clocks"]) != 1 or None in chain["clocks"]:
             problems.append(f"chain to scan_out[{chain['out']}] is clocked by {sorted(map(str, chain['clocks']))}")
 
-    total_flops = len(scan_flops(die)) * PARTITIONS + len(scan_flops(top))
+    top_name = arguments.top or "none, partition copies wired as in the top's RTL"
     chained_flops = sum(chain["length"] for chain in chains)
     with open(arguments.report, "w") as handle:
         handle.write("# Scan chains traced by scripts/netlist_trace.py\n")
-        handle.write(f"# partition netlist {arguments.die}\n# top netlist {arguments.top}\n")
+        handle.write(f"# partition netlist {arguments.die}\n# top netlist {top_name}\n")
         handle.write("# scan_in scan_out partition clock length inversions first last\n")
         for chain in chains:
             partition = "top" if chain["partition"] is None else f"u_die_port{chain['partition']}"
@@ -461,7 +509,7 @@ def command_chains(arguments):
 
     with open(arguments.include, "w") as handle:
         handle.write("// Generated by scripts/netlist_trace.py from the chains traced in\n")
-        handle.write(f"// {arguments.die} and {arguments.top}\n")
+        handle.write(f"// {arguments.die} and {top_name}\n")
         handle.write(f"localparam integer CHAINS = {len(chains)};\n")
         handle.write(f"localparam integer LONGEST = {max(chain['length'] for chain in chains)};\n")
         handle.write("initial begin\n")
@@ -486,6 +534,16 @@ def replace_pin(text, instance, pin, net):
     if count != 1:
         raise TraceError(f"no pin {pin} on {instance.name}")
     return text[:instance.start] + changed + text[instance.end:]
+
+
+def verilog_net(module, net):
+    """A net bit as it is written in the netlist, escaped where it must be."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net):
+        return net
+    vector = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]", net)
+    if vector and vector.group(1) in module.widths:
+        return net
+    return "\\" + net + " "
 
 
 def declare_before(text, instance, net):
@@ -528,13 +586,30 @@ def command_break_chain(arguments):
             break
 
     text = open(arguments.die).read()
-    text = replace_pin(text, victim, "SI", wrong)
+    text = replace_pin(text, victim, "SI", verilog_net(die, wrong))
     with open(arguments.output, "w") as handle:
         handle.write(f"// Planted fault by scripts/netlist_trace.py: SI of {victim.name} on chain "
                      f"{arguments.chain} takes net {wrong}\n")
         handle.write(text)
     print(f"netlist_trace: SI of {victim.name} (stage {position + 1} of {len(stages)} on "
           f"scan_out[{arguments.chain}]) now takes {wrong}")
+    return 0
+
+
+def command_break_gate(arguments):
+    die, _ = load_design([arguments.cells] + arguments.macros, arguments.die, None)
+    name = f"scan_out_gate_{arguments.chain}"
+    gate = die.instances.get(name)
+    if gate is None:
+        raise TraceError(f"{arguments.die} has no {name}")
+
+    # test_mode is also high in shift, so only the trace can see this
+    text = open(arguments.die).read()
+    text = replace_pin(text, gate, "B", "test_mode")
+    with open(arguments.output, "w") as handle:
+        handle.write(f"// Planted fault by scripts/netlist_trace.py: B of {name} takes test_mode\n")
+        handle.write(text)
+    print(f"netlist_trace: B of {name} now takes test_mode instead of scan_en")
     return 0
 
 
@@ -545,7 +620,7 @@ def main():
     chains.add_argument("--cells", required=True)
     chains.add_argument("--macros", nargs="*", default=[])
     chains.add_argument("--die", required=True)
-    chains.add_argument("--top", required=True)
+    chains.add_argument("--top")
     chains.add_argument("--report", required=True)
     chains.add_argument("--include", required=True)
     cut = commands.add_parser("cut-reset")
@@ -560,10 +635,16 @@ def main():
     broken.add_argument("--die", required=True)
     broken.add_argument("--chain", type=int, required=True)
     broken.add_argument("--output", required=True)
+    gate = commands.add_parser("break-gate")
+    gate.add_argument("--cells", required=True)
+    gate.add_argument("--macros", nargs="*", default=[])
+    gate.add_argument("--die", required=True)
+    gate.add_argument("--chain", type=int, required=True)
+    gate.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
         return {"chains": command_chains, "cut-reset": command_cut_reset,
-                "break-chain": command_break_chain}[arguments.command](arguments)
+                "break-chain": command_break_chain, "break-gate": command_break_gate}[arguments.command](arguments)
     except TraceError as error:
         print(f"netlist_trace: FAIL, {error}")
         return 1

@@ -1,7 +1,9 @@
 # Gate-level simulations that the sign-off command does not run: the
 # four-state reset check and the scan shift through every chain. Included
 # by the top Makefile and run from the repository root. A netlist may also
-# be given as a .odb, which is written out as Verilog first.
+# be given as a .odb, which is written out as Verilog first. TOP_NETLIST=rtl
+# puts four copies of the partition netlist under the top's RTL, for use
+# while the top has no netlist; such a run covers the partition only.
 
 DIE_NETLIST ?= build/dbc_die_port/final.v
 TOP_NETLIST ?= build/dbc_top/final.v
@@ -23,6 +25,7 @@ four-state-sim-selftest:
 scan-shift-sim:
 	scripts/scan_shift_sim.sh build/shift/netlist $(DIE_NETLIST) $(TOP_NETLIST)
 
-# Must fail on a partition netlist with one SI moved to a functional net
+# Must fail on a partition netlist with one SI moved to a functional net, and
+# on one whose scan output gate is enabled by test_mode
 scan-shift-sim-selftest:
 	scripts/scan_shift_sim_selftest.sh build/shift/selftest $(DIE_NETLIST) $(TOP_NETLIST)
