@@ -111,7 +111,7 @@ cts-die-port: place-die-port
 	  $(RUN) $(DIE)/cts $(DIE_ENV) DBC_INPUT=$(DIE)/place.odb $(OPENROAD) flow/scripts/cts.tcl
 
 groute-die-port: cts-die-port
-	@$(STAGE) $(DIE)/groute.key $(DIE)/cts.key $(SETUP) flow/scripts/groute.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
+	@$(STAGE) $(DIE)/groute.key $(DIE)/cts.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl $(DIE_SDC) $(DIE_FUNC_SDC) -- \
 	  $(RUN) $(DIE)/groute $(DIE_ENV) DBC_INPUT=$(DIE)/cts.odb $(OPENROAD) flow/scripts/groute.tcl
 
 droute-die-port: groute-die-port
@@ -120,7 +120,7 @@ droute-die-port: groute-die-port
 
 # Hold and setup misses left after routing, against extracted parasitics
 eco-die-port: droute-die-port
-	@$(STAGE) $(DIE)/eco.key $(DIE)/droute.key $(SETUP) $(EXTRACT) flow/scripts/eco.tcl $(DIE_SDC) -- \
+	@$(STAGE) $(DIE)/eco.key $(DIE)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl $(DIE_SDC) -- \
 	  bash -c '$(RUN) $(DIE)/eco_rc.spef $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(DIE)/eco $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb DBC_SPEF=$(DIE)/eco_rc.spef DBC_ECO_HOLD_MARGIN=10 \
 	  $(OPENROAD) flow/scripts/eco.tcl'
@@ -201,7 +201,8 @@ TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
 TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(TOP_FUNC_SDC) \
   DBC_MACRO_LIBS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)" \
   DBC_BLOCK_LIB_SLOW=$(DIE)/dbc_die_port_slow.lib DBC_BLOCK_LIB_FAST=$(DIE)/dbc_die_port_fast.lib \
-  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5
+  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5 \
+  DBC_ROUTE_RESERVE="M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10"
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top place-top cts-top balance-top groute-top droute-top
@@ -251,11 +252,11 @@ cts-top: place-top
 
 # The tree's balance again, on global-route parasitics
 balance-top: cts-top
-	@$(STAGE) $(TOP)/balance.key $(TOP)/cts.key $(SETUP) flow/scripts/balance.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	@$(STAGE) $(TOP)/balance.key $(TOP)/cts.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/balance.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  $(RUN) $(TOP)/balance $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb $(OPENROAD) flow/scripts/balance.tcl
 
 groute-top: balance-top
-	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
+	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
 	  flow/scripts/congestion_view.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
 	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/balance.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
@@ -269,7 +270,7 @@ droute-top: groute-top
 	  $(RUN) $(TOP)/droute $(TOP_ENV) DBC_INPUT=$(TOP)/groute.odb $(OPENROAD) flow/scripts/droute.tcl
 
 eco-top: droute-top
-	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/eco.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
 	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl'

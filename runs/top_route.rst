@@ -84,6 +84,33 @@ ideal clocks before the route and again with the tree after the parasitics.
 The partition's sign-off run above was made before this fix, and the
 partition was rebuilt with it.
 
-A probe on the same database with a larger M2 reserve (0.5, and 0.15 to 0.35
-above) raised the five-iteration overflow from 6,634 to 16,918, almost all on
-M2 at the west end of the spine, so the reserve stayed at 0.25.
+Route reserve
+-------------
+
+``top-groute-5`` (clock nets seen, reserve 0.25 on every layer) reached zero
+overflow in 5 min 51 s, but read -520 ps before repair, and ``repair_design``
+then put 647 buffers on 321 nets, two of them in the spine, which has no rows,
+so detailed placement failed (``DPL-0036`` on ``wire5721`` and ``wire5422``).
+A probe on the same database found the bus repeaters' inputs at up to 2.1 ns
+of slew, and only 228 nets crossing the western spine (49% of its tracks
+after the reserve): the router had sent the rest of the bus round the
+partitions. Three probes on that database followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reserve
+     - result
+   * - M2 0.5, M3 0.35, M4 0.2, M5 to M7 0.15
+     - overflow 16,918 after five iterations, against 6,634 at 0.25, almost
+       all on M2 at the west end of the spine
+   * - 0.05 on M2, M4 and M6 inside the spine only
+     - the global route had not finished after 27 minutes, and was stopped
+   * - M2 0.25, M3 to M7 0.10
+     - one failing endpoint before repair (-6.6 ps, ``u_die_port1/rst_n``),
+       183 slew misses, the worst 1.02 ns
+
+The top now keeps 0.25 on M2 for pin access and 0.10 on M3 to M7
+(``flow/scripts/route_reserve.tcl``), and detailed placement after repair may
+move a buffer up to 1,500 sites and 300 rows, so that a repeater placed in
+the spine reaches a row.

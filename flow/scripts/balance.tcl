@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 # tree gets more buffers ahead of its root where the partitions' registers
 # are still later.
 read_constraints $::env(DBC_SDC)
+if {[info exists ::env(DBC_ROUTE_RESERVE)]} {
+  source flow/scripts/route_reserve.tcl
+  set_route_reserve $::env(DBC_ROUTE_RESERVE)
+}
 pin_access
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing

@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[info exists ::env(DBC_ROUTE_RESERVE)]} {
+  source flow/scripts/route_reserve.tcl
+  set_route_reserve $::env(DBC_ROUTE_RESERVE)
+}
 global_route -start_incremental
 if {$electrical > 0} {
   repair_design -slew_margin 5 -cap_margin 5

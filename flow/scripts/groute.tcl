@@ -7,8 +7,13 @@ file mkdir $reports
 # The router takes its clock nets from the SDC, so the SDC is read first
 # with ideal clocks and again once the parasitics are there
 read_constraints $::env(DBC_SDC)
+if {[info exists ::env(DBC_ROUTE_RESERVE)]} {
+  source flow/scripts/route_reserve.tcl
+  set_route_reserve $::env(DBC_ROUTE_RESERVE)
+}
 
 pin_access
+file delete -force $reports/groute_congestion.rpt
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 100 \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -28,14 +33,14 @@ report_worst_slack -min -digits 1
 # Slew after detailed routing came out up to 40 ps over the estimate here.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 100
 repair_timing -hold -hold_margin $::env(DBC_HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 
 estimate_parasitics -global_routing

@@ -39,7 +39,13 @@ foreach {north south} {u_die_port0 u_die_port2 u_die_port1 u_die_port3} {
   # Overflow that the congestion report places inside this spine segment
   set overflow 0
   set gcells 0
-  set report [open $reports/groute_congestion.rpt]
+  # The router writes its congestion report only when a route ends with
+  # overflow, so a missing report means none
+  set report_path $reports/groute_congestion.rpt
+  if {![file exists $report_path]} {
+    set report_path /dev/null
+  }
+  set report [open $report_path]
   set box_pattern {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)}
   set amount 0
   while {[gets $report line] >= 0} {
