@@ -85,23 +85,33 @@ sign-off mode does. Figures that rest on the SRAM views are estimates.
      - not run
      - \-
 
-With the flow SDC the top reads -0.232 ns at placement and -0.947 ns at global route. Those paths run from
-``scan_en`` into the partitions' scan enables, which only the ``shift`` mode
-times, at 10 ns. The SLVT share after placement is 13.4% in the partition and
-9.6% at the top, against a limit of 32%.
+The rows above are the trial netlist's. The full run list, with the layout
+runs and sign-off runs that followed, is in ``table.rst``. The records are:
 
-At global route the top misses ``func`` by 0.734 ns on the spine bus to the
-eastern partitions: placement sized those drivers against a straight-line
-estimate, and the routed wires run round the partitions. A timing repair on
-global-route parasitics and a repeater plan for the eastern half come next
-(``top_global_route`` record). The overflow lies at the north die edge, where
-each top die pin meets its partition's pin, and none is in the spine. The full
-run list is in ``table.rst``.
+* ``die_port_synthesis``, ``die_port_floorplan``, ``die_port_placement`` and
+  ``die_port_clock_tree``: the partition up to its tree;
+* ``die_port_signoff``: the partition's route, the flow's extraction and the
+  sign-off runs that ended in SIGNOFF PASS (excerpt in
+  ``signoff/dbc_die_port.txt``);
+* ``top_floorplan``, ``top_global_route`` and ``top_route``: the top's
+  floorplan, its first global routes, and its clock tree, bus repeaters,
+  balance stage and route;
+* ``coverage``, ``targets``, ``flat_timing``, ``scan_shift_sim`` and
+  ``four_state_sim``: the project's own checks.
 
-The partition records are ``die_port_synthesis``, ``die_port_floorplan`` and
-``die_port_placement``; the top's are ``top_floorplan`` and the global-route
-record where present. The pictures in ``images/`` are tagged with the make
-target that drew them.
+The pictures in ``images/`` are tagged with the make target that drew them.
+The partition's ``runs/signoff.csv`` row is written by ``signoff run
+--record``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 111a2a8, the last RTL change (the APB read
+holding register of ``dbc_config`` lost its reset, so that a read whose
+acknowledge is crossing when a core reset starts still returns its value;
+bench run ``apb_read_reset``). Bench, coverage and mutants pass at both levels
+on it. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Function
 --------

@@ -296,3 +296,33 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - 12,159 die, 56.2%
      - die_port_signoff; clock nets seen by the router again; SIGNOFF PASS, hold +0.010 (FF)
+   * - top-groute-5
+     - top
+     - global route, failed
+     - -0.520 (before repair)
+     - -0.520
+     - -40.5
+     - 0
+     - not run
+     - 
+     - top_route; reserve 0.25, bus round the partitions, DPL-0036 on repair buffers in the spine
+   * - top-groute-6
+     - top
+     - global route
+     - -0.026
+     - -0.028
+     - -0.234
+     - 0
+     - not run
+     - 52,354
+     - top_route; reserve 0.10 above M2, hold -0.034 at die inputs; detailed route stopped on DRT-0255
+   * - top-groute-7
+     - top
+     - global route
+     - 
+     - -0.020
+     - -0.102
+     - 0
+     - 
+     - 52,354
+     - top_route; east FIFO stack moved, hold -0.026 at die inputs, spine 52% and 44%

@@ -84,3 +84,16 @@ the line that names it:
      - ``scripts/break_port_clocks.tcl`` on ``cts.odb``
      - reached by exactly one clock; the delayed register is reported as the
        latest (465.5 ps)
+
+Routed partition
+----------------
+
+On the signed-off partition (``die-signoff-4``, ``final.odb`` with sign-off's
+SPEFs) every partition target passes: SLVT 10.2% (1,489 of 14,575 cells), ten
+chains of at most 294 with none ending on a synchronizer, and port registers
+at 60.1 ps of skew and 252.5 ps mean insertion at the slow corner, 34.0 and
+150.7 ps at the fast one. The first try failed every chain item, because the
+tracer stopped at the new ``scan_out_gate_N`` that holds each scan output low
+in functional mode. The tracer now passes that gate when its enable comes
+from ``scan_en`` through repeaters only. The top was not checked, since it
+has no routed database.

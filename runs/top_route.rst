@@ -114,3 +114,32 @@ The top now keeps 0.25 on M2 for pin access and 0.10 on M3 to M7
 (``flow/scripts/route_reserve.tcl``), and detailed placement after repair may
 move a buffer up to 1,500 sites and 300 rows, so that a repeater placed in
 the spine reaches a row.
+
+Detailed route
+--------------
+
+``top-groute-6`` went on to detailed route, which stopped at its first
+iteration, 70% through, with 4,645 violations::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net sram_clock_6 in worker of routeBox ( 43890 135660 ) ( 47880 139650 ).
+    Failed to find a path between pin u_ingest_fifo.g_macro\[5\].u_regfile.u_macro/wdata_in[22] and source aps:
+    ( 643 761 5 ) (Idx) / ( 47880 123280 ) (coords)
+
+All eight failing workers lie in the 4 um strip west of the east FIFO stack
+(``g_macro[1]``, ``[3]`` and ``[5]``, R0, pins on their west edge), and none
+by the west stack, whose pins face the same channel. The access points that
+the router names lie 0.27 um inside the macro. We moved the east stack by
+32 nm so that its pin edge took the west stack's offset from the track grid
+(``top-groute-7``), and the route stopped in the same place with 5,005
+violations. That move was withdrawn. The cause is not found, so the top has
+no routed database, GDS or sign-off run yet.
+
+Before the detailed route, ``top-groute-7`` read -20.4 ps setup on the
+eastern partitions' ``die_tx_data[199:202]`` and -25.6 ps hold at
+``u_die_port1``'s die inputs, both at the die ports, with zero overflow and
+the spine at 52% (west) and 44% (east) of its tracks.
+
+Not run on the top: detailed route to the end, ECO, fill, GDS, sign-off,
+flat timing, the targets check, and the simulations on a final netlist.
+
+The congestion picture ``images/dbc_top_groute_congestion.png`` was drawn by ``top-groute-7``.

@@ -103,6 +103,27 @@ proc first_stage { inst } {
   return [regexp {u_sync_[a-z_]+\.stage1\$} [$inst getName]]
 }
 
+# The scan output gate holds a scan output low in functional mode: its
+# enable must come from the scan_en port through repeaters only
+proc from_scan_enable { net } {
+  while {$net != "NULL"} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return 0
+    }
+    lassign $driver kind object
+    if {$kind == "port"} {
+      return [expr {$object == "scan_en"}]
+    }
+    set inst [$object getInst]
+    if {![is_repeater [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Returns {start registers problem}, registers from scan-in to scan-out. The
 # start is a scan input port, or a partition pin at the top.
 proc trace_chain { net } {
@@ -129,6 +150,11 @@ proc trace_chain { net } {
     } elseif {$master == "dbc_die_port"} {
       return [list "[$inst getName]/[[$object getMTerm] getName]" [lreverse $registers] ""]
     } elseif {[is_repeater $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND2x* $master] && [string match scan_out_gate_* [$inst getName]]} {
+      if {![from_scan_enable [[$inst findITerm B] getNet]]} {
+        return [list "" $registers "output gate [$inst getName] is not enabled by scan_en"]
+      }
       set net [[$inst findITerm A] getNet]
     } else {
       return [list "" $registers "reaches $master [$inst getName]"]

@@ -106,10 +106,7 @@ set fifo_height [dbu 28.0]
 set fifo_channel [dbu 14.0]
 set fifo_east [dbu 56.0]
 set fifo_west_x [snap_down [expr {$fifo_east - 2 * $fifo_width - $fifo_channel}] $track 0]
-# The east stack's pin edge keeps the west stack's offset from the 48 nm
-# track grid. At a channel of exactly 14 um the detailed router found no path
-# to the east stack's pins (DRT-0255) while it reached the west stack's.
-set fifo_east_x [expr {$fifo_west_x + $fifo_width + $fifo_channel / $track * $track}]
+set fifo_east_x [expr {$fifo_west_x + $fifo_width + $fifo_channel}]
 set spine_middle [expr {($south_y + $partition_height + $north_y) / 2}]
 set fifo_bottom [snap_down [expr {$spine_middle - 3 * $fifo_height / 2}] $track 0]
 set index 0

@@ -17,49 +17,54 @@ The picture is the top after placement (run `top-place-d5` in
 ingest FIFO and epoch-table macros in the west column, the spine between the
 northern and southern partitions and the keep-out in the north-east corner.
 
-## State at commit 98da838 and after
-
-- `dbc_die_port` is routed to GDS (0 router violations) and was run through `signoff run`: 25 checks pass. Still open: hold -2.98 ps on two scan endpoints at the fast corner, VSS drop 0.574% against its 0.5% share, and the missing `runs/signoff.csv` row. Not signed off.
-- `dbc_top` has not passed its clock tree, so it has no routed database, GDS or sign-off run. The causes and the fixes written for them are listed in `signoff/pending`.
-- Coverage is 100% of lines and branches at both levels (runs/coverage.rst) and runs in CI.
-- RTL is not frozen: the bench run `apb_read_reset` shows an APB read that ends without `apb_pslverr` when a core reset falls during the acknowledge's crossing.
-
 ## Status
 
-This is the trial netlist: the specification, the protocol models, the full
-RTL and testbench, the constraints, and both levels synthesized and placed on
-the designed floorplan. Nothing is signed off yet. Clock trees, scan stitching,
-routing, GDS and the full `signoff run` come next.
+This is the first full pass through layout and sign-off. Figures name their
+run in [runs](runs/README.rst) and come from the commit named with them.
+
+- `dbc_die_port` is signed off: `signoff run` gives SIGNOFF PASS with 27 checks
+  (run `die-signoff-4`, flow of commit f577c48, recorded in `runs/signoff.csv`,
+  excerpt in `runs/signoff/dbc_die_port.txt`).
+- `dbc_top` is not signed off and has no routed database, GDS or sign-off
+  run. Its global route ends with zero overflow (run `top-groute-6`), but
+  detailed routing stops on `DRT-0255` beside the east stack of ingest FIFO
+  macros, for a cause not yet found (record `top_route`). At global route it
+  misses setup by 27.8 ps on the eastern die outputs and hold by 33.7 ps on
+  the die inputs, both at the partition pins.
+- RTL is frozen at commit 111a2a8 (the last RTL change, the APB read holding
+  register). A later RTL change needs a reason from a report, a review or a
+  failing test.
+- Coverage is 100% of lines and branches at both levels and runs in CI. The
+  bench, coverage and mutants pass at both levels on the frozen RTL.
+- The scan shift and four-state simulations pass, with their self-tests, on
+  the partition's final netlist and the top's stitched netlist (records
+  `scan_shift_sim` and `four_state_sim`). They have not run on a final top
+  netlist.
+- Open items with their figures are in `signoff/pending`.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| delta rate, workload run | 100% | 100% | bench, commit below | met |
+| delta rate, workload run | 100% | 100% | bench | met |
 | ingest latency | at most 12 cycles | 8 | bench | met |
 | grant latency | at most 7 cycles | 5 | bench | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | mutants, top | met |
-| partition setup slack, placed, `func`, slow | at least -0.047 ns | +0.073 ns, TNS 0 | `die-place-d5` | met |
-| top setup slack, placed, `func`, slow | at least -0.047 ns | +0.190 ns, TNS 0 | `top-place-d5` | met |
-| top setup slack, global route, `func`, slow | at least -0.047 ns | -0.734 ns, eastern spine bus wires | `top-groute-d5` | open |
-| partition utilization | 52% | 51.9% at the floorplan, 53% placed | `die-place-d5` | met |
-| top channels | at most 10 um | 10.0 / 9.96 / 9.98 um | `top-place-d5` | met |
-| SLVT share | at most 32% | 13.4% partition, 9.6% top | placement runs | met |
-| top spine overflow (R11) | 0 | 0 (59% and 35% of the tracks) | `top-groute-d5` | met |
-| top global-route overflow | 0 | 277, at the north die edge | `top-groute-d5` | open |
-| scan chains at most 500 flip-flops | 500 | not stitched yet | | open |
-| static IR drop, DRC, LVS, routed timing | see limits | not run yet | | open |
+| partition setup, func, SS / TT / FF | at least 0 | +31.8 / +128.1 / +163.3 ps | `die-signoff-4` | met |
+| partition hold, func and shift, SS / TT / FF | at least 0 | +36.8 / +23.1 / +10.4 ps | `die-signoff-4` | met |
+| partition setup, shift, SS | at least 0 | +7.71 ns | `die-signoff-4` | met |
+| partition static drop | at most 0.5% (share of 2%) | 0.304% | `die-signoff-4` | met |
+| partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-4` | met |
+| partition utilization | 52% planned | 56.2% (die 12,159 um2, core 11,914 um2) | `die-signoff-4` | see note |
+| partition power | estimate | 35.7 mW | `die-signoff-4` | estimate |
+| scan chains | at most 500 flip-flops | 48 chains, 55 to 320 | `scan_shift_sim` | met |
+| SLVT share | at most 32% | 10.4% partition, 7.3% top (placed) | flow reports | met |
+| top setup, func, global route | at least 0 | -26.3 ps (flow SDC -27.8 ps, TNS -233.5 ps) | `top-groute-6` | open |
+| top hold, global route | at least 0 | -33.7 ps at die inputs, TNS -745.8 ps | `top-groute-6` | open |
+| top global-route overflow | 0 | 0; spine 61% and 45% of its tracks | `top-groute-6` | met |
+| top detailed route, DRC, IR drop, sign-off | see limits | not reached | | open |
 
-Figures from the flow come from the runs named, all with `ELASTIC_DEPTH` = 5.
-The flow figures come from the flow as committed with the run table
-(`runs/table.rst`), and the bench and mutant figures from the same RTL and
-testbench. The SRAM views
-are typical-only fakes derated by 10%, so every timing and power figure that
-rests on them is an estimate.
-
-What is closed: the protocol models pass; the bench passes at both levels on
-the RTL and on the netlist that the mutation check reads; mutants meet both
-bars; early sign-off of the constraints passes at both levels; both levels meet
-placed timing in `func`. What is open is listed in `signoff/pending` and in the
-run records, with the three mutants that no port-level test can reach.
+The partition's utilization is sign-off's figure after the tree, hold
+buffers and repair, against the 52% that sized the core. The SRAM views are
+typical-only fakes derated by 10%, so every timing and power figure that rests
+on them is an estimate.
 
 ## Layout of the repository
 
@@ -70,7 +75,7 @@ run records, with the three mutants that no port-level test can reach.
 | `tb/` | top-level testbench and reference model |
 | `model/` | Murphi models of the die link and the partition's send pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | synthesis, floorplan, power grid, scan swap, placement and checks |
+| `flow/`, `scripts/` | synthesis, floorplan, power grid, scan, placement, clock tree, balance, routing, ECO, fill and GDS stages, and the project's checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout pictures |
@@ -88,6 +93,8 @@ rumur (for `make model`, outside CI). `make ci` is the test command, and
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the two protocol models (rumur) |
 | `make place-die-port`, `make groute-top` | the partition through placement, the top through one global route |
+| `make final-top` | both levels to GDS, with the partition's views for the top |
+| `make signoff` | both levels to GDS from a clean checkout, `signoff run` at each level (recorded), then the project's own checks: targets, flat timing, the scan shift and four-state simulations and each one's self-test |
 
 `build/` is a link to a folder under `/var/cache` on a development machine and
 an ordinary folder in CI. Every stage is redone when the content of its inputs
