@@ -40,6 +40,9 @@ run in [runs](runs/README.rst) and come from the commit named with them.
   the partition's final netlist and the top's stitched netlist (records
   `scan_shift_sim` and `four_state_sim`). They have not run on a final top
   netlist.
+- `make signoff` exists but has not been run from a clean checkout, since the
+  top does not yet reach GDS.
+- CI (`make ci`) passed in a fresh clone of commit 73bed88 in 9.5 minutes.
 - Open items with their figures are in `signoff/pending`.
 
 | target | limit | measured | run | state |
