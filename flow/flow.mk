@@ -203,7 +203,7 @@ TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
 TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(TOP_FUNC_SDC) \
   DBC_MACRO_LIBS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)" \
   DBC_BLOCK_LIB_SLOW=$(DIE)/dbc_die_port_slow.lib DBC_BLOCK_LIB_FAST=$(DIE)/dbc_die_port_fast.lib \
-  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5 \
+  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5 DBC_M5_PITCH=2.7 \
   DBC_ROUTE_RESERVE="M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10"
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
@@ -275,10 +275,10 @@ eco-top: droute-top
 	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco1 $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
-	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl && \
+	  DBC_ECO_HOLD_MARGIN=5 DBC_ECO_SLEW_LIMIT=290 $(OPENROAD) flow/scripts/eco.tcl && \
 	  $(RUN) $(TOP)/eco1_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/eco1.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/eco1.odb DBC_SPEF=$(TOP)/eco1_rc.spef \
-	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl'
+	  DBC_ECO_HOLD_MARGIN=5 DBC_ECO_SLEW_LIMIT=290 $(OPENROAD) flow/scripts/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) $(TOP)/final.key $(TOP)/eco.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl \
