@@ -89,3 +89,35 @@ Self-test
 each fail one ``func`` session at slow: a missing partition SPEF (missing
 file), a partition SPEF cut after its first net (43,378 unannotated drivers
 with loads), and a 300 ps clock (setup -526.8 ps).
+
+Abutted die ports
+-----------------
+
+On the routed files (``top-signoff-2`` and ``die-signoff-5``) every flat
+session read positive slack but failed on 680 partly annotated drivers: the
+north partitions' die ports, whose top nets join the port to the partition
+pin by abutment and have no wire, so the top's SPEF has nothing for them
+while the partition's SPEF annotates the rest of each net. ``make
+flat-timing`` now runs ``scripts/check_die_port_pins.tcl`` on the two levels'
+final databases first; it must pass, and it lists the ports that it found
+joined by abutment without wire. A partly annotated driver then passes only
+if its net holds one of those ports; any other partly annotated or
+unannotated driver with a load still fails the session.
+
+Run on ``top-signoff-3``'s and ``die-signoff-5``'s files (flow of commit
+1509be7), all sixteen sessions passed, each reading "680 partially
+annotated, 680 of them on abutted die ports" (``build/flat/abut_test``)::
+
+    scope     mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  hold inside each partition (ps)
+    flat      func   slow          1.7          0.0       22.8          0.0  36.8 36.8 36.8 36.8
+    partition func   slow         34.1          0.0       36.8          0.0  36.8
+    flat      shift  slow       1143.9          0.0       22.8          0.0  44.7 44.7 44.7 44.7
+    partition shift  slow       7703.4          0.0       44.7          0.0  44.7
+    flat      func   fast        212.4          0.0        5.1          0.0  10.4 10.4 10.4 10.4
+    partition func   fast        162.9          0.0       10.4          0.0  10.4
+    flat      shift  fast       1481.6          0.0        5.1          0.0  10.4 10.4 10.4 10.4
+    partition shift  fast       7831.5          0.0       10.4          0.0  10.4
+
+The self-test has a fourth bad input, an empty list of abutted
+ports, which fails the session with "680 partially annotated ... off the
+abutted die ports"; the three earlier cases still fail as they should.

@@ -12,6 +12,8 @@
 #
 # Inputs: DBC_TOP_ODB and DBC_DIE_ODB, the two levels' final databases.
 # Prints FAIL lines and exits 1 on any miss or anything it can't read.
+# Where DBC_ABUTTED_LIST names a file, a passing run writes to it the ports
+# found joined by abutment without wire, one a line; flat timing reads it.
 
 proc fail { message } {
   puts "FAIL  $message"
@@ -59,6 +61,7 @@ proc bterm_layers { bterm } {
 }
 
 set abutted 0
+set abutted_ports {}
 set unread 0
 set direct 0
 set partition_pins {}
@@ -103,6 +106,7 @@ foreach bterm [$top getBTerms] {
       continue
     }
     incr abutted
+    lappend abutted_ports [$bterm getName]
   }
   if {[llength $to_partition] > 0} {
     if {[llength $iterms] != 1} {
@@ -162,5 +166,13 @@ puts [format "die port pins: %d top ports reach a partition pin directly, %d of 
 if {$::failures > 0} {
   puts "die port pins: FAIL ($::failures misses)"
   exit 1
+}
+if {[info exists ::env(DBC_ABUTTED_LIST)] && $::env(DBC_ABUTTED_LIST) != ""} {
+  set channel [open $::env(DBC_ABUTTED_LIST) w]
+  foreach name $abutted_ports {
+    puts $channel $name
+  }
+  close $channel
+  puts "die port pins: [llength $abutted_ports] abutted ports listed in $::env(DBC_ABUTTED_LIST)"
 }
 puts "die port pins: PASS"

@@ -97,9 +97,16 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
+# The die ports joined by abutment come from the die-port pin check on the
+# two levels' final databases, which must pass first
 flat-timing:
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/abutted_ports.txt
+	@env DBC_TOP_ODB=$(DIE_PINS_TOP_ODB) DBC_DIE_ODB=$(DIE_PINS_DIE_ODB) DBC_ABUTTED_LIST=$(FLAT_OUT)/abutted_ports.txt \
+	  $(CHECK_OPENROAD) scripts/check_die_port_pins.tcl > $(FLAT_OUT)/die_port_pins.log 2>&1 || \
+	  { echo "flat-timing: FAIL, the die-port pin check failed (see $(FLAT_OUT)/die_port_pins.log)"; exit 1; }
 	@scripts/flat_timing.sh $(FLAT_OUT) $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
-	  $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_CLOCK_TREE_BUILT) "$(FLAT_MODES)" "$(FLAT_CORNERS)" && \
+	  $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_CLOCK_TREE_BUILT) "$(FLAT_MODES)" "$(FLAT_CORNERS)" \
+	  $(FLAT_OUT)/abutted_ports.txt && \
 	  echo "flat-timing: PASS" || { echo "flat-timing: FAIL"; exit 1; }
 
 # Before the levels are routed: netlists and parasitics estimated from the
@@ -120,9 +127,9 @@ flat-timing-placed:
 	@scripts/flat_timing.sh $(PLACED)/timing $(PLACED)/dbc_top/final.v $(PLACED)/dbc_die_port/final.v \
 	  $(PLACED)/dbc_top $(PLACED)/dbc_die_port 0 "$(FLAT_MODES)" "$(FLAT_CORNERS)" || true
 
-# Three bad inputs, each in one flat session (func, slow): a missing
-# partition SPEF, a partition SPEF cut after its first net, and a clock of
-# 300 ps
+# Four bad inputs, each in one flat session (func, slow): a missing
+# partition SPEF, a partition SPEF cut after its first net, a clock of
+# 300 ps, and an empty list of abutted die ports
 FLAT_SELFTEST := build/flat/selftest
 flat_session = env DBC_SCOPE=flat DBC_MODE=func DBC_CORNER=slow DBC_PLATFORM=build/platform/asap7 \
   DBC_TOP_NETLIST=$(FLAT_TOP_NETLIST) DBC_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
@@ -131,12 +138,14 @@ flat_session = env DBC_SCOPE=flat DBC_MODE=func DBC_CORNER=slow DBC_PLATFORM=bui
 flat-timing-selftest:
 	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_PARTITION_SPEF)/SS.spef > $(FLAT_SELFTEST)/one_net.spef
+	@: > $(FLAT_SELFTEST)/no_abutted.txt
 	@printf '%s\n' '# Self-test only: func mode at a 300 ps clock' 'set_case_analysis 0 [get_ports scan_en]' \
 	  'set_case_analysis 0 [get_ports test_mode]' 'set mode_clk_period 300' 'source constraints/dbc_top.sdc' \
 	  > $(FLAT_SELFTEST)/tight_func.sdc
 	@status=0; \
 	$(call expect_failure,missing partition SPEF,$(FLAT_SELFTEST)/missing.log,flat_timing: FAIL$(,) missing file,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/absent.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,partition SPEF cut after one net,$(FLAT_SELFTEST)/one_net.log,unannotated drivers with loads,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/one_net.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,no abutted die ports listed,$(FLAT_SELFTEST)/no_abutted.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,clock of 300 ps,$(FLAT_SELFTEST)/tight.log,flat_timing: miss$(,) negative slack,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/tight_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	if [ $$status -eq 0 ]; then echo "flat-timing-selftest: PASS"; else echo "flat-timing-selftest: FAIL"; fi; \
 	exit $$status

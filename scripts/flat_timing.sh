@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Flat timing of dbc_top with its four partitions in every mode and corner,
 # and hold inside the partition alone, one sta session each
-# Usage: flat_timing.sh OUT TOP_NETLIST PARTITION_NETLIST TOP_SPEF_FOLDER PARTITION_SPEF_FOLDER CLOCK_TREE_BUILT "MODES" "CORNERS"
+# Usage: flat_timing.sh OUT TOP_NETLIST PARTITION_NETLIST TOP_SPEF_FOLDER PARTITION_SPEF_FOLDER CLOCK_TREE_BUILT "MODES" "CORNERS" [ABUTTED_PORTS]
+# ABUTTED_PORTS: the die ports that check_die_port_pins.tcl found joined to
+# their partition pins by abutment (see flat_timing.tcl)
 set -u
 out=$1 top_netlist=$2 partition_netlist=$3 top_spef=$4 partition_spef=$5 tree=$6 modes=$7 corners=$8
+abutted=${9:-}
 mkdir -p "$out"
 failed=0
 table="$out/summary.txt"
@@ -20,7 +23,7 @@ for corner in $corners; do
       if env DBC_SCOPE="$scope" DBC_MODE="$mode" DBC_CORNER="$corner" DBC_PLATFORM=build/platform/asap7 \
           DBC_TOP_NETLIST="$top_netlist" DBC_PARTITION_NETLIST="$partition_netlist" \
           DBC_TOP_SPEF="$top_spef/$process.spef" DBC_PARTITION_SPEF="$partition_spef/$process.spef" \
-          DBC_CLOCK_TREE_BUILT="$tree" DBC_REPORTS="$out" \
+          DBC_CLOCK_TREE_BUILT="$tree" DBC_REPORTS="$out" DBC_ABUTTED_NETS="$abutted" \
           sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > "$log" 2>&1; then
         verdict=pass
       else

@@ -78,7 +78,21 @@ set stem $reports/${scope}_${mode}_$corner
 set misses {}
 
 # Every driver of a net with a load must be annotated. A driver whose net has
-# no load (an unused SRAM output or input port) has nothing to time.
+# no load (an unused SRAM output or input port) has nothing to time. A
+# driver that is only partly annotated passes only where its net holds a top
+# port of DBC_ABUTTED_NETS: a die port that check_die_port_pins.tcl found
+# joined to its partition pin by abutment, whose top net has no wire and so
+# nothing to extract, while the partition's part of the net is annotated.
+set abutted_ports {}
+if {$scope == "flat" && [info exists ::env(DBC_ABUTTED_NETS)] && $::env(DBC_ABUTTED_NETS) != ""} {
+  set channel [open [need_file $::env(DBC_ABUTTED_NETS)]]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] != ""} {
+      dict set abutted_ports [string map {\\ {}} [string trim $line]] 1
+    }
+  }
+  close $channel
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -91,6 +105,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
 }
 set unannotated {}
 set dangling 0
+set partial_abutted 0
+set partial_other {}
 set section ""
 foreach line [split $annotation \n] {
   set name [string map {\\ {}} [string trim $line]]
@@ -101,7 +117,37 @@ foreach line [split $annotation \n] {
     set section partial
     continue
   }
-  if {$name == "" || $section != "unannotated"} {
+  if {$name == ""} {
+    continue
+  }
+  if {$section == "partial"} {
+    # A driver's line has one leading space; its unannotated loads follow
+    # with two
+    if {[string match "  *" $line]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin == "NULL" || $pin == ""} {
+      fail "report_parasitic_annotation names '$name', which is not in the netlist"
+    }
+    set joined 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_top_level_port] &&
+          [dict exists $abutted_ports [string map {\\ {}} [get_full_name $other]]]} {
+        set joined 1
+      }
+    }
+    $connected finish
+    if {$joined} {
+      incr partial_abutted
+    } else {
+      lappend partial_other $name
+    }
+    continue
+  }
+  if {$section != "unannotated"} {
     continue
   }
   set pin [sta::find_pin $name]
@@ -126,9 +172,12 @@ foreach line [split $annotation \n] {
 if {$dangling + [llength $unannotated] != $listed} {
   fail "read $dangling dangling and [llength $unannotated] loaded of $listed unannotated drivers"
 }
-puts "flat_timing: $listed unannotated drivers, $dangling of them without a load; $partial partially annotated"
-if {[llength $unannotated] > 0 || $partial > 0} {
-  lappend misses "[llength $unannotated] unannotated drivers with loads ([lrange $unannotated 0 2]) and $partial partially annotated, see $stem.annotation.txt"
+if {$partial_abutted + [llength $partial_other] != $partial} {
+  fail "read $partial_abutted abutted and [llength $partial_other] other of $partial partially annotated drivers"
+}
+puts "flat_timing: $listed unannotated drivers, $dangling of them without a load; $partial partially annotated, $partial_abutted of them on abutted die ports"
+if {[llength $unannotated] > 0 || [llength $partial_other] > 0} {
+  lappend misses "[llength $unannotated] unannotated drivers with loads ([lrange $unannotated 0 2]) and [llength $partial_other] partially annotated ([lrange $partial_other 0 2]) off the abutted die ports, see $stem.annotation.txt"
 }
 
 # Constraints of the mode, with propagated clocks once the trees are built
