@@ -8,8 +8,9 @@
 # long nets across the die, whose repeaters the legaliser had moved out of
 # the spine and the partitions. Each such net is mended here by rule:
 #
-# - a net with pins on both sides of the middle channel gets a BUFx12f in
-#   the channel, which drives the pins on the far side from the driver;
+# - a net with pins or output ports on both sides of the middle channel
+#   gets a BUFx12f in the channel, which drives those on the far side from
+#   the driver;
 # - otherwise a buffer or inverter that drives it is swapped for the x12f
 #   buffer or x8 inverter of its threshold flavour;
 # - otherwise a net whose driver is already an x12f, x16f or x24 buffer
@@ -238,22 +239,23 @@ proc eco_repair_slew { block } {
         lappend far $iterm
       }
     }
+    set far_ports {}
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] == "OUTPUT"} {
         lassign [eco_slew_xy $bterm] x y
         if {($driver_west && $x > $channel_x1) || (!$driver_west && $x < $channel_x0)} {
-          error "eco_slew: net $name reaches port [$bterm getName] across the channel"
+          lappend far_ports $bterm
         }
       }
     }
-    if {[llength $far] > 0} {
-      # A repeater in the middle channel for the far side
+    if {[llength $far] + [llength $far_ports] > 0} {
+      # A repeater in the middle channel for the far side, pins and ports
       set y 0
-      foreach iterm $far {
-        lassign [eco_slew_xy $iterm] x iterm_y
-        incr y $iterm_y
+      foreach object [concat $far $far_ports] {
+        lassign [eco_slew_xy $object] x object_y
+        incr y $object_y
       }
-      set y [expr {$y / [llength $far]}]
+      set y [expr {$y / ([llength $far] + [llength $far_ports])}]
       set flavour L
       set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$flavour] eco_slew_repeater_$index]
       $repeater setLocation $channel_x $y
@@ -263,10 +265,14 @@ proc eco_repair_slew { block } {
         $iterm disconnect
         $iterm connect $far_net
       }
+      foreach bterm $far_ports {
+        $bterm disconnect
+        $bterm connect $far_net
+      }
       [$repeater findITerm A] connect $net
       [$repeater findITerm Y] connect $far_net
       lappend changed $repeater
-      puts [format "eco_slew: %s: repeater in the middle channel for %d far pins" $name [llength $far]]
+      puts [format "eco_slew: %s: repeater in the middle channel for %d far pins and %d ports" $name [llength $far] [llength $far_ports]]
       incr index
       continue
     }
