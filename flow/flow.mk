@@ -203,7 +203,7 @@ TOP_MACROS := fakeregfile_64x64 fakeregfile_32x46
 TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(TOP_FUNC_SDC) \
   DBC_MACRO_LIBS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lib/NLDM/$(macro).lib)" \
   DBC_BLOCK_LIB_SLOW=$(DIE)/dbc_die_port_slow.lib DBC_BLOCK_LIB_FAST=$(DIE)/dbc_die_port_fast.lib \
-  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5 DBC_M5_PITCH=2.7 \
+  DBC_REPORTS=$(TOP)/reports DBC_PLACE_DENSITY=0.60 DBC_MAX_LAYER=M7 DBC_SETUP_CHECK=report DBC_HOLD_MARGIN=5 \
   DBC_ROUTE_RESERVE="M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10"
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 

@@ -20,6 +20,9 @@
 # - otherwise (a logic gate, a partition or a port drives it) a BUFx12f
 #   beside the driver takes all its loads.
 #
+# A net that the flow keeps (dont_touch) only gets the stronger driver; a
+# kept net that this can't mend is listed in ::eco_slew_left.
+#
 # Returns the instances added or swapped.
 
 proc eco_slew_violators { } {
@@ -248,6 +251,13 @@ proc eco_repair_slew { block } {
         }
       }
     }
+    # A net that the flow keeps (dont_touch: the scan ports' nets) can't be
+    # split; only its driver can be swapped for a stronger one
+    set kept [$net isDoNotTouch]
+    if {$kept} {
+      set far {}
+      set far_ports {}
+    }
     if {[llength $far] + [llength $far_ports] > 0} {
       # A repeater in the middle channel for the far side, pins and ports
       set y 0
@@ -279,6 +289,11 @@ proc eco_repair_slew { block } {
     if {$driver != "NULL"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
+      if {$kept && ([regexp {^BUFx(12f|16f|24)_} $master] || ![regexp {^(BUF|HB|INV)} $master])} {
+        lappend ::eco_slew_left $name
+        puts "eco_slew: $name: a kept net driven by [$inst getName] $master, left unmended"
+        continue
+      }
       if {[regexp {^BUFx(12f|16f|24)_} $master]} {
         # A strong driver already: the wire's resistance sets the slew, so
         # the net gets a repeater part of the way to its loads (twice the
@@ -337,6 +352,11 @@ proc eco_repair_slew { block } {
         puts "eco_slew: $name: driver [$inst getName] $master to [$new getName]"
         continue
       }
+    }
+    if {$kept} {
+      lappend ::eco_slew_left $name
+      puts "eco_slew: $name: a kept net, left unmended"
+      continue
     }
     # A buffer beside the driver takes every load
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] eco_slew_buffer_$index]
