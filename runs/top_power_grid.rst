@@ -2,8 +2,8 @@ Top power grid and static drop
 ==============================
 
 Why the top's grid changed after ``top-signoff-3``, and what the change was
-judged on. The flow of commit 849ccc7 holds the new grid; the sign-off runs on
-it are listed at the end.
+judged on. The flow of commit 1e94423 holds the grid described here; the
+runs on it are listed at the end.
 
 Starting point
 --------------
@@ -90,9 +90,16 @@ again (5.42% and 7.64%). The probes and their scripts are not kept.
    * - and M6 at 2.7 um everywhere
      - 1.70
      - 1.59
-   * - or M6 at 2.7 um over the register files only (chosen)
+   * - or M6 at 2.7 um over the register files only (first grid, ``top-route-9``)
      - 1.70
      - 1.59
+   * - the first grid with M5 at 5.4 um over the core
+     - 1.70
+     - 1.59
+   * - the first grid with M5 at 5.4 and M7 at 10.8 um over the core, and
+       the register files' own M7 straps at 2.7 um (chosen)
+     - 1.70
+     - 1.62
 
 Shifting the bump array by two or three straps, along x or both ways, moved
 the worst point between the partitions and the epoch table in the south-west
@@ -105,7 +112,27 @@ channel, which carries the eastern partitions' returns.
 
 With the SRAMs at the requirements' estimates (each register file at 1.2 or
 0.6 mW, each partition at 17.8 mW, its RAMs at 2.0 mW), the same scripts read
-2.00% and 1.99% on the old grid and 0.85% and 0.79% on the chosen grid.
+2.00% and 1.99% on the old grid and 0.85% and 0.79% on the first grid.
+
+The first grid and routing
+--------------------------
+
+``top-route-9`` (flow of commit e9d5dc0) built the top on the first grid: M5
+at 2.7 um and M7 at 5.4 um over the whole core. Global route met setup
+(+0.7 ps) and hold (+5.1 ps) with no overflow and detailed routing ended with
+0 violations, but the extraction after it read 144 pins over 320 ps, against
+28 on the old grid, up to 1,615 ps: bus nets into the western partitions, the
+APB read data, ``scan_en`` and the western partitions' scan outputs, which the
+flow keeps unbuffered. ``scan_out[0]``, for one, had 65.9 fF and 6.1 kOhm
+against 60.3 fF and 4.2 kOhm on the old grid; one bus net's guide ran through
+the south and middle channels. In the 10 um middle channel the denser straps
+take about twice the M5 and M7 tracks (M7 from about 26 to 52 of some 156),
+and M7 is the vertical layer with the least resistance. The run was stopped
+in its ECO. Over the core, M5 at 2.7 um had not changed the drop (1.70% and
+1.59% either way), and with M7 at 10.8 um the register files' grid needs M7
+straps of its own to join the M8 straps (without them the grid check found
+unconnected parts). The chosen grid keeps the old M5 and M7 over the core and
+gives the register files M7 straps at 2.7 um.
 
 Sign-off on the new grid
 ------------------------

@@ -21,7 +21,8 @@
 #   beside the driver takes all its loads.
 #
 # A net that the flow keeps (dont_touch) only gets the stronger driver; a
-# kept net that this can't mend is listed in ::eco_slew_left.
+# kept net that this can't mend is listed in ::eco_slew_left. The scan
+# ports' nets are released first.
 #
 # Returns the instances added or swapped.
 
@@ -251,9 +252,24 @@ proc eco_repair_slew { block } {
         }
       }
     }
-    # A net that the flow keeps (dont_touch: the scan ports' nets) can't be
-    # split; only its driver can be swapped for a stronger one
+    # A net that the flow keeps (dont_touch: a port wired straight to a
+    # partition pin) can't be split; only its driver can be swapped for a
+    # stronger one. The scan ports are kept only from the global placement's
+    # port buffering: their nets cross the die from the east edge, and the
+    # ECO may split them.
     set kept [$net isDoNotTouch]
+    if {$kept} {
+      set scan_port 0
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_* [$bterm getName]]} {
+          set scan_port 1
+        }
+      }
+      if {$scan_port && [$net getWire] != "NULL"} {
+        $net setDoNotTouch 0
+        set kept 0
+      }
+    }
     if {$kept} {
       set far {}
       set far_ports {}
