@@ -13,14 +13,6 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints $::env(DBC_SDC)
-# Where DBC_ECO_SLEW_LIMIT is set (in ps), slews are mended above it rather
-# than above Liberty's 320 ps: on the top, a bus net across the spine that
-# the second round's extraction had not listed read 333 ps in the flow's
-# final extraction and 343 ps in sign-off's, since the second round's
-# routing had moved it. The top sets 300 ps.
-if {[info exists ::env(DBC_ECO_SLEW_LIMIT)]} {
-  set_max_transition $::env(DBC_ECO_SLEW_LIMIT) [current_design]
-}
 apply_dont_use
 puts "\n=== eco, before repair ==="
 report_worst_slack -max -digits 1

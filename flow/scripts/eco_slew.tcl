@@ -14,9 +14,8 @@
 # - otherwise a buffer or inverter that drives it is swapped for the x12f
 #   buffer or x8 inverter of its threshold flavour;
 # - otherwise a net whose driver is already an x12f, x16f or x24 buffer
-#   gets a BUFx12f part of the way to its loads (eco_slew_way_point), or,
-#   where no row lies that way, is routed again alone at twice the width
-#   and listed (::eco_slew_left);
+#   gets a BUFx12f part of the way to its loads (eco_slew_way_point), or is
+#   left as it is and listed (::eco_slew_left) where no row lies that way;
 # - otherwise (a logic gate, a partition or a port drives it) a BUFx12f
 #   beside the driver takes all its loads.
 #
@@ -149,15 +148,6 @@ proc eco_slew_way_point { block net x0 y0 } {
     return ""
   }
   return $best
-}
-
-# Twice the width on every layer, for single nets only: the same rule
-# (with twice the spacing) on all of the spine's bus nets left 87 routing
-# violations
-proc eco_slew_wide_rule { block } {
-  if {[$block findNonDefaultRule eco_slew_wide] == "NULL"} {
-    create_ndr -name eco_slew_wide -width *2
-  }
 }
 
 proc eco_repair_slew { block } {
@@ -317,21 +307,8 @@ proc eco_repair_slew { block } {
         # 87 routing violations that the detailed router did not clear)
         set point [eco_slew_way_point $block $net $driver_x $driver_y]
         if {$point == ""} {
-          # No row toward the loads (a bus net through the spine): the net
-          # alone is routed again at twice the width, which halves the
-          # wire's resistance
-          eco_slew_wide_rule $block
-          assign_ndr -ndr eco_slew_wide -net $name
-          # Joined again, so that the incremental global route takes it up
-          foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-              $iterm disconnect
-              $iterm connect $net
-            }
-          }
-          lappend ::eco_slew_nets $net
           lappend ::eco_slew_left $name
-          puts "eco_slew: $name: driver [$inst getName] is $master already and no row lies toward its loads, routed again at twice the width"
+          puts "eco_slew: $name: driver [$inst getName] is $master already and no row lies toward its loads, left unmended"
           continue
         }
         lassign $point x y moved

@@ -1,19 +1,6 @@
 # Top power grid: M1 and M2 rails with M5 and M6 straps where the top has
 # rows, M7 straps over everything tied to the partitions' M6 pins, and an
-# M8 and M9 mesh.
-#
-# Densities come from the static-drop analysis of the routed top (record
-# top_power_grid). The register files' supply pins are M4 bars across each
-# macro, so each register file has a grid of its own: M5 straps 1.08 um
-# apart, and M6 and M7 straps 2.7 um apart. Over the partitions, whose
-# current enters the top's grid through their M6 pins, M7 stands 2.7 um
-# apart. M8 and M9 have the kit's widest strap (2.0 um) on an 8.64 um pitch,
-# five straps to a bump pitch of 43.2 um, with the VSS straps half a pitch
-# from the VDD straps, so that each VSS bump sits half-way between VDD
-# bumps. Elsewhere M5 and M7 keep the first grid's 5.4 and 10.8 um: with
-# them at 2.7 and 5.4 um over the whole core, which left the drop where it
-# is, the channels lost vertical tracks and 144 nets came out of detailed
-# routing over the slew limit, against 28 before.
+# M8 and M9 mesh
 source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
 
@@ -30,8 +17,8 @@ add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spac
   -pitch $grid_m5_pitch -offset $grid_m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,24 +26,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins meet M7 straps at half the core's pitch
+# Partitions: their M6 supply pins meet the M7 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dbc_die_port -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
 
-# Register files: M5 straps of their own across their M4 supply pins, M6
-# straps at half the core's pitch, and M7 straps up to the M8 straps
+# Register files: M5 straps over their M4 supply pins
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
   -halo {2 2 2 2}
-add_pdn_stripe -grid regfiles -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch 1.08 \
-  -offset $grid_m5_offset
-add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M6}
-add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid regfiles -layers {M7 M8}
 
 # The spine stays clear of straps on the layers of the bus. Obstructions
 # keep pdngen out, and are removed once the grid is built: M6 over the
