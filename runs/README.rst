@@ -99,6 +99,9 @@ runs and sign-off runs that followed, is in ``table.rst``. The records are:
 * ``top_signoff``: the top's sign-off runs and the checks that stand in for
   the items sign-off can't judge at the die ports (excerpt in
   ``signoff/dbc_top.txt``);
+* ``top_power_grid``: the analysis of the top's static drop, the denser
+  grids that it led to, and the two runs on them;
+* ``make_signoff``: the runs of ``make signoff`` from a clean checkout;
 * ``coverage``, ``targets``, ``flat_timing``, ``scan_shift_sim`` and
   ``four_state_sim``: the project's own checks.
 

@@ -121,3 +121,6 @@ annotated, 680 of them on abutted die ports" (``build/flat/abut_test``)::
 The self-test has a fourth bad input, an empty list of abutted
 ports, which fails the session with "680 partially annotated ... off the
 abutted die ports"; the three earlier cases still fail as they should.
+
+On ``top-signoff-4``'s files (the same databases) ``make flat-timing``
+passed again with the same figures, and its self-test with its four cases.

@@ -386,3 +386,33 @@ with the macros and, at the top, the partitions' outlines.
      - pass
      - die 76,343
      - top_signoff; the same run again: levels passes, 25 pass, open crossings, ir, parasitics, electrical; power 202.2 mW with the partitions
+   * - top-route-9
+     - top
+     - ECO, stopped
+     - 
+     - +0.0007 (global route)
+     - 
+     - 0
+     - not run
+     - die 76,343
+     - top_power_grid; grid A (M5 2.7, M7 5.4 um over the core, register files' own grid, M8 and M9 2.0 um at 8.64); 144 pins over 320 ps after detailed route; ECO stopped on a port net across the channel, then on a kept net
+   * - top-route-10
+     - top
+     - ECO, stopped
+     - 
+     - -0.0069 (global route); -0.0821 after the first ECO round
+     - 
+     - 0
+     - not run
+     - die 76,343
+     - top_power_grid; grid B (old M5 and M7 over the core); 139 pins over 320 ps after detailed route; second ECO round at 10,544 routing violations, stopped; flow back to the old grid
+   * - top-signoff-4
+     - top
+     - sign-off, OPEN
+     - +0.058
+     - 
+     - 0
+     - 
+     - pass
+     - die 76,343
+     - top_signoff; top-route-8's databases, shift-mode reset entry on rst_n alone: 26 pass, crossings passes, open ir, parasitics, electrical; figures of top-signoff-3

@@ -109,3 +109,42 @@ on VSS. The other figures: die 76,343 um2, core 75,597 um2, utilization
 69.3% with the macros and partitions, 14,001 placed cells, router and DRC
 violations 0, no antenna rules in the kit, 8 top chains (longest 320), SLVT
 6.4% of the top's cells.
+
+top-signoff-4
+-------------
+
+On the same databases as ``top-signoff-3`` (``top-route-8``; the build
+folder's ``final.odb``, ``final.gds`` and ``synth.v`` had the hashes that
+``top-signoff-3`` recorded) with the configuration of commit 1f61061: the
+shift-mode reset entry names ``rst_n`` alone. With ``presetn`` named too, a
+``--only crossings`` run had failed as before ("presetn: matches no crossing
+that an earlier entry has not taken"); with ``rst_n`` alone it passed, and
+so did a run with no shift-mode entry at all. The check does not search
+shift mode (its note: "mode shift only shifts scan chains, and was not
+searched"), so the entry is taken on its reason and not verified. A first
+full run (stopped) failed ``crossings`` only on the pending row that
+nothing failed under any more; the row was removed.
+
+``top-signoff-4``: SIGNOFF OPEN, 26 checks passed, 3 open on the pending list
+(ir, parasitics, electrical), none failed; ``crossings``, ``drc`` (156 of 779
+windows), ``lvs`` and ``levels`` passed. Every figure equals
+``top-signoff-3``'s: setup +0.98 / +115.4 / +183.9 ps at SS / TT / FF in
+``func`` (die outputs), hold +22.8 / +11.4 / +4.3 ps, ``shift`` setup
++1,419 / +1,571 / +1,654 ps, port-register skew 9.7 ps, one slew miss
+(``bus_repeater347/A``, 343 ps at SS), drop 5.42% on VDD and 7.64% on VSS,
+202.2 mW. The ``port_buffers`` and ``parasitics`` items, tried again with
+signoff 1.6d, read as before (1,400 ports, 680 nets).
+
+Own checks on ``top-signoff-4``'s files (netlists and parasitics from its
+folder, ``final.odb`` of both levels): ``make flat-timing`` passes all
+sixteen sessions (func setup +1.7 ps at slow, hold +5.1 ps at fast; shift
+setup +1,143.9 ps, hold +5.1 ps; hold inside each partition 36.8 ps at slow
+and 10.4 ps at fast, as alone), with the 680 abutted die ports that the
+die-port pin check listed; ``make check-die-port-pins`` passes (1,400 ports,
+680 abutted, 350 partition pins each on one buffer); the four-state and scan
+shift simulations pass, and so do the self-tests of flat timing, the targets,
+the four-state and the scan shift checks. ``make check-targets`` failed on
+the top's chain list: the build folder's list had been written by
+``top-route-10``'s stitch stage, not by ``top-route-8``'s (8 chains listed,
+8 differ). With the list that the clean checkout of commit 1f61061 wrote
+(its flow stitches as ``top-route-8`` did) it passes at both levels.

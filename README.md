@@ -27,19 +27,33 @@ run in [runs](runs/README.rst) and come from the commit named with them.
 - `dbc_die_port` is signed off: `signoff run` gives SIGNOFF PASS with 27
   checks (run `die-signoff-5`, on the partition as the flow of commit 1509be7
   builds it, recorded in `runs/signoff.csv`, excerpt in
-  `runs/signoff/dbc_die_port.txt`). Its figures equal those of
-  `die-signoff-4`.
+  `runs/signoff/dbc_die_port.txt`). The flow of this commit builds the same
+  partition: in a rebuild from a clean checkout of commit 1f61061, whose
+  flow this commit keeps, its LEF, Liberty views, netlist, DEF and database
+  came out byte-identical (its GDS differs from build to build).
 - `dbc_top` is routed, streamed to GDS and run through sign-off, and is not
-  signed off: run `top-signoff-3` (flow of commit 1509be7) gives SIGNOFF
-  OPEN: 25 checks pass and 4 are open on the pending list, none fails
+  signed off: run `top-signoff-4` (on the databases of `top-route-8`, built
+  by the flow of commit 1509be7, whose stages this commit's flow repeats but
+  for ECO rules that those rounds did not reach; configuration of this
+  commit) gives SIGNOFF
+  OPEN: 26 checks pass and 3 are open on the pending list, none fails
   (record `top_signoff`, excerpt in `runs/signoff/dbc_top.txt`).
-  Setup, hold and clocks pass in both modes at SS, TT and FF; DRC and LVS
-  pass. Open at the top: the static drop (5.42% on VDD and 7.64% on VSS
-  against 1.5%), one slew miss (343 ps against 320 at SS on a bus repeater's input), the shift-mode reset crossing entry, and two
-  items that sign-off can't judge through the partition abstraction (port
-  buffers and parasitics of the die ports, rows marked 'tool:' in
-  `signoff/pending`); the project's check `make check-die-port-pins` stands
-  in for those two and passes.
+  Setup, hold and clocks pass in both modes at SS, TT and FF; DRC, LVS and
+  the clock-domain crossings pass. Open at the top: the static drop (5.42%
+  on VDD and 7.64% on VSS against 1.5%), one slew miss (343 ps against 320
+  at SS on a bus repeater's input), and two items that sign-off can't judge
+  through the partition abstraction (port buffers and parasitics of the die
+  ports, rows marked 'tool:' in `signoff/pending`); the project's check
+  `make check-die-port-pins` stands in for those two and passes.
+- The static drop: sign-off counts each register file at its view's power
+  plus the limits' SRAM estimate (7.0 mW for a 64x64 where the requirements
+  estimate 1.2 mW), so the locked limit, as the command applies it,
+  misstates the requirements (listed in `signoff/pending`). Denser top grids
+  brought the drop to 1.70%/1.62% in probes on the routed top, but in two
+  full runs (`top-route-9`, `top-route-10`) the long nets lost their routes
+  (139 to 144 slew misses after detailed routing, against 28), and both runs
+  were stopped; the flow keeps the grid of `top-signoff-3` (record
+  `top_power_grid`).
 - RTL is frozen at commit 111a2a8 (the last RTL change, the APB read holding
   register). A later RTL change needs a reason from a report, a review or a
   failing test.
@@ -48,13 +62,15 @@ run in [runs](runs/README.rst) and come from the commit named with them.
 - The scan shift and four-state simulations pass, with their self-tests, on
   both levels' final netlists (records `scan_shift_sim` and
   `four_state_sim`).
-- Flat timing of the top with its partitions reads positive slack in both
-  modes at both corners (func setup +1.7 ps at slow, hold +5.1 ps at fast),
-  but the check fails on the 680 abutted die-port nets, which have no wire to
-  annotate (record `top_signoff`, pending row `flat_timing`).
+- Flat timing of the top with its partitions passes in both modes at both
+  corners (func setup +1.7 ps at slow, hold +5.1 ps at fast). It accepts the
+  680 abutted die-port nets, which have no wire to annotate, only where `make
+  check-die-port-pins` finds them joined by abutment (record `flat_timing`).
 - `make check-targets` passes at both levels on the final databases.
-- `make signoff` has not been run from a clean checkout; the results above
-  come from the build folder, stage by stage.
+- `make signoff` has not yet completed from a clean checkout: this session
+  started it four times, and stopped three of those runs at a flow change
+  (record `make_signoff`); the results above come from the build folder,
+  stage by stage.
 - CI (`make ci`) passed in a fresh clone of commit 31b23fa, run with an
   empty environment, in 9.6 minutes (9 steps).
 - Open items with their figures are in `signoff/pending`.
@@ -73,14 +89,14 @@ run in [runs](runs/README.rst) and come from the commit named with them.
 | partition power | estimate | 35.7 mW | `die-signoff-5` | estimate |
 | scan chains | at most 500 flip-flops | 48 chains, 55 to 320 | `scan_shift_sim` | met |
 | SLVT share | at most 32% | 10.4% partition, 6.6% top | flow reports | met |
-| top setup, func, SS / TT / FF | at least 0 | internal +58.4 / +186.6 / +259.2 ps; die outputs +0.98 / +115.4 / +183.9 ps | `top-signoff-3` | met |
-| top hold, func, SS / TT / FF | at least 0 | +22.8 / +11.4 / +4.3 ps | `top-signoff-3` | met |
-| top clocks, port-register skew | at most 47.2 ps | 9.7 ps (SS) | `top-signoff-3` | met |
-| top DRC, LVS, router violations | 0 | pass, pass, 0 | `top-signoff-3` | met |
-| top slew | at most 320 ps | 343 ps on one pin | `top-signoff-3` | open |
-| top static drop | at most 1.5% (share of 2%) | 5.42% VDD, 7.64% VSS | `top-signoff-3` | open |
-| top power, with the four partitions | estimate | 202.2 mW | `top-signoff-3` | estimate |
-| top die, core, utilization | plan | 76,343 um2, 75,597 um2, 69.3% with macros and partitions | `top-signoff-3` | |
+| top setup, func, SS / TT / FF | at least 0 | internal +58.4 / +186.6 / +259.2 ps; die outputs +0.98 / +115.4 / +183.9 ps | `top-signoff-4` | met |
+| top hold, func, SS / TT / FF | at least 0 | +22.8 / +11.4 / +4.3 ps | `top-signoff-4` | met |
+| top clocks, port-register skew | at most 47.2 ps | 9.7 ps (SS) | `top-signoff-4` | met |
+| top DRC, LVS, router violations | 0 | pass, pass, 0 | `top-signoff-4` | met |
+| top slew | at most 320 ps | 343 ps on one pin | `top-signoff-4` | open |
+| top static drop | at most 1.5% (share of 2%) | 5.42% VDD, 7.64% VSS | `top-signoff-4` | open |
+| top power, with the four partitions | estimate | 202.2 mW | `top-signoff-4` | estimate |
+| top die, core, utilization | plan | 76,343 um2, 75,597 um2, 69.3% with macros and partitions | `top-signoff-4` | |
 
 The partition's utilization is sign-off's figure after the tree, hold
 buffers and repair, against the 52% that sized the core. The SRAM views are
