@@ -245,3 +245,13 @@ the previous one's extraction.
 The GDS stream now expects KLayout's warning for the keep-out's routing
 blockages on M1 to M7, which have no GDS layer; any other warning still
 stops it.
+
+Later runs
+----------
+
+``top-route-9`` and ``top-route-10`` built the top on denser power grids and
+were stopped in their ECO; they, and the ECO rules that they led to (the
+channel repeater for output ports across the channel, and kept nets), are in
+the record ``top_power_grid``. A rule that routed single nets again at twice
+the width was tried in ``top-route-10``'s second round, where 38 such nets
+left 10,544 routing violations at 80% of the first pass, and was dropped.
