@@ -4,7 +4,9 @@ make signoff from a clean checkout
 ``make signoff`` builds both levels to GDS from a checkout, runs ``signoff
 run`` at each level (recorded) and then the project's own checks. It was
 started in a fresh clone (build folder inside the clone, 8 threads) five
-times in one session; none ran to its end.
+times in one session. Four runs were stopped at a flow change; the fifth,
+of commit 1f61061, built both levels to GDS and signed off the partition,
+and was stopped at the end of the session (see below).
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,9 @@ times in one session; none ran to its end.
        converge; the flow went back to the old grid (record
        ``top_power_grid``)
    * - 1f61061
-     - see below
-     - see below
+     - both levels to GDS; the partition's sign-off; the top's sign-off
+       (see below)
+     - the session's end
 
 What the runs showed: the partition that a clean checkout builds equals the
 build folder's. In the runs of 849ccc7 and 1e94423 its LEF, its three
@@ -42,3 +45,19 @@ Liberty views and its final netlist (and in 1e94423 its final DEF) were
 byte-identical to those in the build folder, from which ``die-signoff-5``
 signed it off. The top's power grid database of 849ccc7 was byte-identical
 to the build folder's of the same flow.
+
+The run of commit 1f61061 (started 07:10, the flow of the commit that
+followed it is the same):
+
+* The partition: synthesis to GDS and its three views in about 25 minutes.
+  Its LEF, Liberty views, final netlist, DEF and database were
+  byte-identical to the build folder's (its GDS differs from build to
+  build). ``signoff run signoff/dbc_die_port.toml``: SIGNOFF PASS, 27 checks.
+* The top: floorplan to GDS in about 80 minutes, with the ECO's two rounds as
+  in ``top-route-8`` (28 misses, 3 channel repeaters, 24 driver swaps and 36
+  hold buffers in the first; the same 8 nets, 5 repeaters part of the way
+  and 2 swaps in the second). Its final database and final netlist were
+  byte-identical to ``top-route-8``'s, which ``top-signoff-3`` and
+  ``top-signoff-4`` signed (``final.odb`` sha256 e39889af...); its GDS and its
+  synthesised netlist differ (the netlist only in the source paths of its
+  attributes, which name the checkout's folder).

@@ -66,13 +66,18 @@ run in [runs](runs/README.rst) and come from the commit named with them.
   corners (func setup +1.7 ps at slow, hold +5.1 ps at fast). It accepts the
   680 abutted die-port nets, which have no wire to annotate, only where `make
   check-die-port-pins` finds them joined by abutment (record `flat_timing`).
-- `make check-targets` passes at both levels on the final databases.
-- `make signoff` has not yet completed from a clean checkout: this session
-  started it four times, and stopped three of those runs at a flow change
-  (record `make_signoff`); the results above come from the build folder,
-  stage by stage.
-- CI (`make ci`) passed in a fresh clone of commit 31b23fa, run with an
-  empty environment, in 9.6 minutes (9 steps).
+- `make check-targets` passes at both levels on the final databases, with
+  the top's chain list as a clean checkout of commit 1f61061 writes it (the
+  build folder's list is `top-route-10`'s, against which it fails; record
+  `top_signoff`).
+- `make signoff` from a clean checkout of commit 1f61061 (this commit's
+  flow) built both levels to GDS and signed off the partition (SIGNOFF
+  PASS, 27 checks); the top's final database and netlist came out
+  byte-identical to those that `top-signoff-4` signed. Its top sign-off and
+  the project's checks had not ended when the session closed (record
+  `make_signoff`); the results above come from the build folder.
+- CI (`make ci`) passed in a fresh clone of commit 393180e, run with an
+  empty environment, in 10.3 minutes (9 steps).
 - Open items with their figures are in `signoff/pending`.
 
 | target | limit | measured | run | state |
