@@ -46,8 +46,7 @@ byte-identical to those in the build folder, from which ``die-signoff-5``
 signed it off. The top's power grid database of 849ccc7 was byte-identical
 to the build folder's of the same flow.
 
-The run of commit 1f61061 (started 07:10, the flow of the commit that
-followed it is the same):
+The run of commit 1f61061 (whose flow the commits after it keep):
 
 * The partition: synthesis to GDS and its three views in about 25 minutes.
   Its LEF, Liberty views, final netlist, DEF and database were
@@ -61,3 +60,11 @@ followed it is the same):
   ``top-signoff-4`` signed (``final.odb`` sha256 e39889af...); its GDS and its
   synthesised netlist differ (the netlist only in the source paths of its
   attributes, which name the checkout's folder).
+* The top's sign-off: SIGNOFF FAIL, 25 checks passed, open ir, parasitics
+  and electrical as in ``top-signoff-4``, and ``crossings`` failed only on
+  its pending row ("nothing fails under the pending row
+  dbc_top:crossings:other/rst_n: remove the row"): commit 1f61061 still
+  listed that row, which commit 393180e removed once ``top-signoff-4`` had
+  shown the entry passing. DRC passed on 156 of 779 windows, LVS passed.
+* The project's checks had not started when the run was stopped at the
+  session's end.

@@ -73,9 +73,11 @@ run in [runs](runs/README.rst) and come from the commit named with them.
 - `make signoff` from a clean checkout of commit 1f61061 (this commit's
   flow) built both levels to GDS and signed off the partition (SIGNOFF
   PASS, 27 checks); the top's final database and netlist came out
-  byte-identical to those that `top-signoff-4` signed. Its top sign-off and
-  the project's checks had not ended when the session closed (record
-  `make_signoff`); the results above come from the build folder.
+  byte-identical to those that `top-signoff-4` signed. Its top sign-off read
+  as `top-signoff-4` but for the crossings row that commit 1f61061 still
+  listed in `signoff/pending` (SIGNOFF FAIL on that row alone); the
+  project's checks had not started when the run was stopped at the
+  session's end (record `make_signoff`).
 - CI (`make ci`) passed in a fresh clone of commit 393180e, run with an
   empty environment, in 10.3 minutes (9 steps).
 - Open items with their figures are in `signoff/pending`.
