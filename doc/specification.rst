@@ -582,20 +582,14 @@ The IR-drop limit of 2% is shared as 0.5% in the partition and 1.5% in the top.
 SRAM power is estimated at 2.0 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW for
 the 32x46, and every figure that rests on the SRAM views is an estimate.
 
-The top's M8 and M9 straps are 2.0 um wide (the widest that the kit allows) on
-an 8.64 um pitch, with the VSS straps half a pitch from the VDD straps. Below
-them, M5 and M6 straps stand 5.4 um apart where the top has rows, M7 straps
-10.8 um apart, and the register files' M4 supply bars meet the M5 straps. The
-spine keeps M5 and M6 clear of straps for the bus. Because the top routes no
-signal above M7, the dense mesh takes no routing tracks.
-
-The mesh is fed from a staggered array of supply bumps. Each rail has a bump at
-every fifth crossing of its own M8 and M9 straps, so a rail's bumps stand
-43.2 um apart in both directions, and each VSS bump sits in the middle of four
-VDD bumps (30.5 um to its nearest neighbour). Bumps keep 8 um from the die
+The top's mesh is fed from a staggered array of supply bumps. Each rail has a
+bump at every second crossing of its own M8 and M9 straps, so a rail's bumps
+stand 43.2 um apart in both directions, and each VSS bump sits in the middle of
+four VDD bumps (30.5 um to its nearest neighbour). Bumps keep 8 um from the die
 edge. A bump is taken as a 16 um pad that feeds the M9 strap under it at three
-points, 7.2 um apart. Sign-off reads the same points as the top's power
-sources, which ``flow/scripts/bump_sources.tcl`` writes from the top's grid.
+points, 7.2 um apart. On the 402.8 x 189.5 um die this gives 36 VDD and 36 VSS
+bumps. Sign-off reads the same points as the top's power sources, which
+``flow/scripts/bump_sources.tcl`` writes from the routed grid.
 
 .. list-table:: Supply bumps
    :header-rows: 1
@@ -605,12 +599,12 @@ sources, which ``flow/scripts/bump_sources.tcl`` writes from the top's grid.
      - M8 straps (y)
      - bumps
    * - VDD
-     - every fifth VDD strap from x = 8.86 um
-     - every fifth VDD strap from y = 8.86 um
+     - every second VDD strap from x = 29.34 um
+     - every second VDD strap from the first 8 um inside the die
      - 36
    * - VSS
-     - every fifth VSS strap from x = 30.46 um, between the VDD columns
-     - every fifth VSS strap from y = 30.46 um, between the VDD rows
+     - every second VSS strap, between the VDD columns
+     - every second VSS strap, between the VDD rows
      - 36
 
 Scan uses ``SDFHx*`` flip-flops, swapped in and stitched by our own scripts,

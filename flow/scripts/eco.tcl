@@ -13,13 +13,6 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints $::env(DBC_SDC)
-
-# Where DBC_ECO_SLEW_LIMIT is set (in ps), slews are mended above it rather
-# than above Liberty's 320 ps, because sign-off's extraction reads long nets
-# about 3% slower than the flow's (343 against 333 ps on one bus net)
-if {[info exists ::env(DBC_ECO_SLEW_LIMIT)]} {
-  set_max_transition $::env(DBC_ECO_SLEW_LIMIT) [current_design]
-}
 apply_dont_use
 puts "\n=== eco, before repair ==="
 report_worst_slack -max -digits 1

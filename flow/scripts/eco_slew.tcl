@@ -276,17 +276,44 @@ proc eco_repair_slew { block } {
       set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$flavour] eco_slew_repeater_$index]
       $repeater setLocation $channel_x $y
       $repeater setPlacementStatus PLACED
-      set far_net [odb::dbNet_create $block eco_slew_net_$index]
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $far_net
-      }
+      set new_net [odb::dbNet_create $block eco_slew_net_$index]
+      set named_port 0
       foreach bterm $far_ports {
-        $bterm disconnect
-        $bterm connect $far_net
+        if {[$bterm getName] == [$net getName]} {
+          set named_port 1
+        }
       }
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $far_net
+      if {!$named_port} {
+        foreach iterm $far {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        foreach bterm $far_ports {
+          $bterm disconnect
+          $bterm connect $new_net
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $new_net
+      } else {
+        # A port keeps the net that bears its name, so the driver and the
+        # near pins move to the new net instead. Moved away, the port would
+        # leave a net of its own name on the near side, and the written
+        # netlist would drive the port from itself.
+        foreach iterm [$net getITerms] {
+          if {[lsearch -exact $far $iterm] < 0} {
+            $iterm disconnect
+            $iterm connect $new_net
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[lsearch -exact $far_ports $bterm] < 0} {
+            $bterm disconnect
+            $bterm connect $new_net
+          }
+        }
+        [$repeater findITerm A] connect $new_net
+        [$repeater findITerm Y] connect $net
+      }
       lappend changed $repeater
       puts [format "eco_slew: %s: repeater in the middle channel for %d far pins and %d ports" $name [llength $far] [llength $far_ports]]
       incr index
@@ -356,20 +383,38 @@ proc eco_repair_slew { block } {
     $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
     set load_net [odb::dbNet_create $block eco_slew_net_$index]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $load_net
-      }
-    }
+    set named_port 0
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "OUTPUT"} {
-        $bterm disconnect
-        $bterm connect $load_net
+      if {[$bterm getIoType] == "OUTPUT" && [$bterm getName] == [$net getName]} {
+        set named_port 1
       }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $load_net
+    if {!$named_port} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $load_net
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] == "OUTPUT"} {
+          $bterm disconnect
+          $bterm connect $load_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $load_net
+    } else {
+      # The port keeps the net of its name, and the driver moves
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $load_net
+        }
+      }
+      [$buffer findITerm A] connect $load_net
+      [$buffer findITerm Y] connect $net
+    }
     lappend changed $buffer
     puts "eco_slew: $name: buffer beside its driver"
     incr index

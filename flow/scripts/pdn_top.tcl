@@ -1,12 +1,6 @@
 # Top power grid: M1 and M2 rails with M5 and M6 straps where the top has
 # rows, M7 straps over everything tied to the partitions' M6 pins, and an
-# M8 and M9 mesh.
-#
-# The mesh has the kit's widest strap (2.0 um) on an 8.64 um pitch, five
-# straps to the bump pitch of 43.2 um, with the VSS straps half a pitch from
-# the VDD straps so that each VSS bump sits half-way between VDD bumps. The
-# top routes no signal above M7, so the mesh costs no routing (record
-# top_power_grid).
+# M8 and M9 mesh
 source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
 
@@ -23,8 +17,8 @@ add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing $grid_m5_spac
   -pitch $grid_m5_pitch -offset $grid_m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
