@@ -416,3 +416,43 @@ with the macros and, at the top, the partitions' outlines.
      - pass
      - die 76,343
      - top_signoff; top-route-8's databases, shift-mode reset entry on rst_n alone: 26 pass, crossings passes, open ir, parasitics, electrical; figures of top-signoff-3
+   * - top-route-11
+     - top
+     - GDS
+     - +0.0043 (final extraction)
+     - -0.0136 (after detailed route)
+     - 
+     - 0
+     - pass
+     - die 76,343
+     - top_power_grid; M8 and M9 at 2.0 um on 8.64 um, old grid below, ECO limit 300 ps (commit 3e5225c); 47 pins over 320 ps after detailed route; 28 nets left by the ECO
+   * - top-signoff-5
+     - top
+     - sign-off, FAIL
+     - +0.0041
+     - 
+     - 0
+     - 
+     - pass
+     - die 76,343
+     - top_power_grid; top-route-11 in a clean checkout of 3e5225c: gate simulation, equivalence, structure and power fail (38 output ports driven from themselves by the ECO), 8 slew misses up to 397 ps; drop not read
+   * - top-route-12
+     - top
+     - GDS
+     - -0.0169 (final extraction)
+     - -0.0136 (after detailed route)
+     - 
+     - 0
+     - 
+     - die 76,343
+     - top_power_grid; top-route-11 again with the mended ECO of 6a22b62 (a port keeps its net); second ECO round left 31 nets; hold -3.0 ps
+   * - top-signoff-6
+     - top
+     - sign-off, FAIL (stopped in DRC)
+     - -0.0172 (die outputs)
+     - 
+     - 
+     - 
+     - not run
+     - die 76,343
+     - top_power_grid; equivalence, gate simulation and power pass; drop 3.57% / 3.75%; hold -2.9 ps at FF; 5 slew misses up to 363 ps

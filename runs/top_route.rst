@@ -255,3 +255,9 @@ channel repeater for output ports across the channel, and kept nets), are in
 the record ``top_power_grid``. A rule that routed single nets again at twice
 the width was tried in ``top-route-10``'s second round, where 38 such nets
 left 10,544 routing violations at 80% of the first pass, and was dropped.
+
+``top-route-11`` and ``top-route-12`` built the top with a denser M8 and M9
+mesh alone and are in the same record. ``top-route-11`` showed that the
+channel repeater for an output port moved the port off the net that bears
+its name, which left the written netlist driving 38 ports from themselves;
+commit 6a22b62 keeps the port on its net and moves the driver instead.
