@@ -3,10 +3,12 @@ make signoff from a clean checkout
 
 ``make signoff`` builds both levels to GDS from a checkout, runs ``signoff
 run`` at each level (recorded) and then the project's own checks. It was
-started in a fresh clone (build folder inside the clone, 8 threads) five
-times in one session. Four runs were stopped at a flow change; the fifth,
-of commit 1f61061, built both levels to GDS and signed off the partition,
-and was stopped at the end of the session (see below).
+started in a fresh clone (build folder inside the clone, 8 threads, an
+empty environment but for the tools' paths) seven times. Four runs were
+stopped at a flow change; the fifth, of commit 1f61061, was stopped at the
+end of its session before the project's checks; the sixth, of commit
+3e5225c, ran to the end and failed; the seventh, of commit 6a22b62, ran to
+the end (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +40,13 @@ and was stopped at the end of the session (see below).
      - both levels to GDS; the partition's sign-off; the top's sign-off
        (see below)
      - the session's end
+   * - 3e5225c
+     - to the end in 112 minutes (``top-route-11``, ``top-signoff-5``)
+     - not stopped; it failed on the ECO's port fault (record
+       ``top_power_grid``)
+   * - 6a22b62
+     - to the end (below)
+     - not stopped
 
 What the runs showed: the partition that a clean checkout builds equals the
 build folder's. In the runs of 849ccc7 and 1e94423 its LEF, its three
@@ -68,3 +77,30 @@ The run of commit 1f61061 (whose flow the commits after it keep):
   shown the entry passing. DRC passed on 156 of 779 windows, LVS passed.
 * The project's checks had not started when the run was stopped at the
   session's end.
+
+Commit 6a22b62
+--------------
+
+The run of commit 6a22b62 (the old grid, the mended slew ECO):
+
+* The partition: its LEF, Liberty views, final netlist, DEF and database
+  byte-identical to those that ``die-signoff-5`` signed. Its sign-off
+  (``die-signoff-6``): SIGNOFF PASS, 27 checks.
+* The top: the ECO's rounds as in ``top-route-8`` (28 misses, 3 channel
+  repeaters, then 8; final extraction +0.9 ps setup and +4.3 ps hold). Its
+  final netlist and DEF are byte-identical to those that ``top-signoff-4``
+  signed; its database file differs (sha256 db79d9d5... against
+  e39889af...), which was not traced. Its sign-off (``top-signoff-7``):
+  SIGNOFF OPEN, 26 checks passed, 3 open on the pending list (ir,
+  parasitics, electrical), none failed, and every figure that sign-off
+  recorded equal to ``top-signoff-4``'s (``runs/signoff.csv`` came out
+  unchanged).
+* The project's checks all passed: the targets at both levels (with the
+  top's chain list that this run wrote) and their self-test, the die-port
+  pin check, flat timing in all sixteen sessions (func setup +1.7 ps at
+  slow, hold +5.1 ps at fast; shift setup +1,143.9 ps) and its four
+  self-tests, the four-state simulation at both levels and its self-test,
+  and the scan shift simulation through every chain and its self-test.
+
+``make signoff: PASS`` (every step ran and none failed; the top's verdict
+is OPEN) after 114.8 minutes of wall time (573 minutes of CPU).

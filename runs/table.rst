@@ -456,3 +456,23 @@ with the macros and, at the top, the partitions' outlines.
      - not run
      - die 76,343
      - top_power_grid; equivalence, gate simulation and power pass; drop 3.57% / 3.75%; hold -2.9 ps at FF; 5 slew misses up to 363 ps
+   * - die-signoff-6
+     - partition
+     - sign-off, PASS
+     - +0.0318
+     - 
+     - 0
+     - 
+     - pass
+     - die 12,159
+     - make_signoff; clean checkout of 6a22b62, partition byte-identical to die-signoff-5's: 27 checks pass
+   * - top-signoff-7
+     - top
+     - sign-off, OPEN
+     - +0.058
+     - 
+     - 0
+     - 
+     - pass
+     - die 76,343
+     - make_signoff; clean checkout of 6a22b62, netlist and DEF byte-identical to top-route-8's: 26 pass, open ir, parasitics, electrical; figures equal top-signoff-4's; every project check passes

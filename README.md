@@ -28,32 +28,40 @@ run in [runs](runs/README.rst) and come from the commit named with them.
   checks (run `die-signoff-5`, on the partition as the flow of commit 1509be7
   builds it, recorded in `runs/signoff.csv`, excerpt in
   `runs/signoff/dbc_die_port.txt`). The flow of this commit builds the same
-  partition: in a rebuild from a clean checkout of commit 1f61061, whose
+  partition: in a rebuild from a clean checkout of commit 6a22b62, whose
   flow this commit keeps, its LEF, Liberty views, netlist, DEF and database
   came out byte-identical (its GDS differs from build to build).
 - `dbc_top` is routed, streamed to GDS and run through sign-off, and is not
-  signed off: run `top-signoff-4` (on the databases of `top-route-8`, built
-  by the flow of commit 1509be7, whose stages this commit's flow repeats but
-  for ECO rules that those rounds did not reach; configuration of this
-  commit) gives SIGNOFF
-  OPEN: 26 checks pass and 3 are open on the pending list, none fails
-  (record `top_signoff`, excerpt in `runs/signoff/dbc_top.txt`).
-  Setup, hold and clocks pass in both modes at SS, TT and FF; DRC, LVS and
-  the clock-domain crossings pass. Open at the top: the static drop (5.42%
-  on VDD and 7.64% on VSS against 1.5%), one slew miss (343 ps against 320
-  at SS on a bus repeater's input), and two items that sign-off can't judge
-  through the partition abstraction (port buffers and parasitics of the die
-  ports, rows marked 'tool:' in `signoff/pending`); the project's check
-  `make check-die-port-pins` stands in for those two and passes.
+  signed off: run `top-signoff-4` (on the databases of `top-route-8`;
+  configuration of commit 393180e) gives SIGNOFF OPEN: 26 checks pass and 3
+  are open on the pending list, none fails (record `top_signoff`, excerpt
+  in `runs/signoff/dbc_top.txt`). The flow of this commit builds the same
+  top: from a clean checkout of commit 6a22b62 its final netlist and DEF
+  came out byte-identical to those that `top-signoff-4` signed (record
+  `make_signoff`). Setup, hold and clocks pass in both modes at SS, TT and
+  FF; DRC, LVS and the clock-domain crossings pass. Open at the top: the
+  static drop (5.42% on VDD and 7.64% on VSS against 1.5%), one slew miss
+  (343 ps against 320 at SS on a bus repeater's input), and two items that
+  sign-off can't judge through the partition abstraction (port buffers and
+  parasitics of the die ports, rows marked 'tool:' in `signoff/pending`);
+  the project's check `make check-die-port-pins` stands in for those two and
+  passes.
 - The static drop: sign-off counts each register file at its view's power
   plus the limits' SRAM estimate (7.0 mW for a 64x64 where the requirements
   estimate 1.2 mW), so the locked limit, as the command applies it,
-  misstates the requirements (listed in `signoff/pending`). Denser top grids
-  brought the drop to 1.70%/1.62% in probes on the routed top, but in two
-  full runs (`top-route-9`, `top-route-10`) the long nets lost their routes
-  (139 to 144 slew misses after detailed routing, against 28), and both runs
-  were stopped; the flow keeps the grid of `top-signoff-3` (record
-  `top_power_grid`).
+  misstates the requirements (listed in `signoff/pending`). With the
+  requirements' estimates the old grid still reads 2.00%/1.99% in probes,
+  over the top's 1.5% share. A denser M8 and M9 mesh, which carries no
+  signal, reads 3.57%/3.75% at sign-off (`top-signoff-6`) and 1.14%/1.01%
+  with the estimates, but its runs (`top-route-11`, `top-route-12`) missed
+  setup by 17 ps and hold by 3 ps at the partitions' die pins and left 5
+  slew misses, so the flow keeps the old grid (record `top_power_grid`).
+  Earlier, denser grids below M8 (`top-route-9`, `top-route-10`) lost the
+  long nets' routes and were stopped.
+- `top-route-11` showed a fault in the slew ECO that the old grid does not
+  reach: a channel repeater for an output port moved the port off its net,
+  and the written netlist drove 38 ports from themselves. Commit 6a22b62
+  mends it; `top-signoff-6` passes equivalence and gate simulation with it.
 - RTL is frozen at commit 111a2a8 (the last RTL change, the APB read holding
   register). A later RTL change needs a reason from a report, a review or a
   failing test.
@@ -66,20 +74,15 @@ run in [runs](runs/README.rst) and come from the commit named with them.
   corners (func setup +1.7 ps at slow, hold +5.1 ps at fast). It accepts the
   680 abutted die-port nets, which have no wire to annotate, only where `make
   check-die-port-pins` finds them joined by abutment (record `flat_timing`).
-- `make check-targets` passes at both levels on the final databases, with
-  the top's chain list as a clean checkout of commit 1f61061 writes it (the
-  build folder's list is `top-route-10`'s, against which it fails; record
-  `top_signoff`).
-- `make signoff` from a clean checkout of commit 1f61061 (this commit's
-  flow) built both levels to GDS and signed off the partition (SIGNOFF
-  PASS, 27 checks); the top's final database and netlist came out
-  byte-identical to those that `top-signoff-4` signed. Its top sign-off read
-  as `top-signoff-4` but for the crossings row that commit 1f61061 still
-  listed in `signoff/pending` (SIGNOFF FAIL on that row alone); the
-  project's checks had not started when the run was stopped at the
-  session's end (record `make_signoff`).
-- CI (`make ci`) passed in a fresh clone of commit 393180e, run with an
-  empty environment, in 10.3 minutes (9 steps).
+- `make check-targets` passes at both levels on the final databases of the
+  clean checkout's run (record `make_signoff`).
+- `make signoff` from a clean checkout of commit 6a22b62 (this commit's
+  flow) ran to the end in 115 minutes: both levels to GDS, the partition
+  signed off (SIGNOFF PASS, 27 checks), the top SIGNOFF OPEN with every
+  recorded figure equal to `top-signoff-4`'s, and every project check and
+  self-test passing (record `make_signoff`).
+- CI (`make ci`) passed in a fresh clone of commit c3b71ba, run with an
+  empty environment, in 10.0 minutes (9 steps).
 - Open items with their figures are in `signoff/pending`.
 
 | target | limit | measured | run | state |
