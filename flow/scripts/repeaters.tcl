@@ -149,63 +149,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "repeaters: $port_buffers output port buffers at the east edge"
 
-# scan_en: its port buffer beside the port, then a trunk west along the
-# south channel with a branch up the middle channel to the western
-# partitions' pins, one up the east strip to the eastern partitions' pins,
-# and the top's own loads behind a buffer at the foot of the west column
-set bterm [$block findBTerm scan_en]
-set port_buffer NULL
-foreach iterm [[$bterm getNet] getITerms] {
-  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-if {$port_buffer == "NULL"} {
-  error "repeaters: scan_en has no port buffer"
-}
-set port_xy [port_center $bterm]
-$port_buffer swapMaster $port_buffer_master
-$port_buffer setPlacementStatus PLACED
-place_near $port_buffer $port_xy
-lappend ::fixed $port_buffer
-
-# Buffers that timing-driven placement hung on scan_en go first, so that
-# every load sits on the port buffer's net
-set tree {}
-set pending [list [[$port_buffer findITerm Y] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $inst ni $fixed} {
-      lappend tree [$inst getName]
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
-if {[llength $tree] > 0} {
-  remove_buffers {*}$tree
-}
-puts "repeaters: [llength $tree] placement buffers removed from scan_en"
-set net [[$port_buffer findITerm Y] getNet]
-set loads(east) {}
-set loads(middle) {}
-set loads(top) {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  switch -glob [[$iterm getInst] getName] {
-    u_die_port1 - u_die_port3 { lappend loads(east) $iterm }
-    u_die_port0 - u_die_port2 { lappend loads(middle) $iterm }
-    default { lappend loads(top) $iterm }
-  }
-}
-if {[llength $loads(east)] != 2 || [llength $loads(middle)] != 2} {
-  error "repeaters: scan_en reaches [llength $loads(east)] eastern and [llength $loads(middle)] western partition pins"
-}
-
 proc branch { loads name xy } {
   set net [[lindex $loads 0] getNet]
   set inst [odb::dbInst_create [ord::get_db_block] $::port_buffer_master $name]
@@ -222,19 +165,83 @@ proc branch { loads name xy } {
   return $inst
 }
 
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set middle_xy [list $middle_x [expr {$spine_low - 4 * $dbu}]]
-set foot_xy [list $middle_x $south_y]
-set west_xy [list [expr {[$box(u_die_port2) xMin] - 3 * $dbu}] $south_y]
-set east_xy [list $east_x $spine_middle]
-set top_root [branch $loads(top) scan_en_west $west_xy]
-set middle_root [branch $loads(middle) scan_en_middle $middle_xy]
-set east_root [branch $loads(east) scan_en_east $east_xy]
-set foot [branch [list [$top_root findITerm A] [$middle_root findITerm A]] scan_en_foot $foot_xy]
-repeat_to [$foot findITerm A] [east_way $foot_xy $port_xy]
-repeat_to [$top_root findITerm A] [list $foot_xy $west_xy]
-repeat_to [$middle_root findITerm A] [list $foot_xy $middle_xy]
-repeat_to [$east_root findITerm A] [list $port_xy [list $east_x [lindex $port_xy 1]] $east_xy]
+# scan_en and test_mode: each one's port buffer beside the port, then a
+# trunk west along the south channel with a branch up the middle channel to
+# the western partitions' pins, one up the east strip to the eastern
+# partitions' pins, and the top's own loads behind a buffer at the foot of
+# the west column. Without it, test_mode ran 153 um from a BUFx24 by the
+# east edge along the eastern spine, where no row lies, to a buffer in the
+# middle channel, whose input read 379 ps at sign-off (top-signoff-8).
+foreach tree_port {scan_en test_mode} {
+  set bterm [$block findBTerm $tree_port]
+  set port_buffer NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer == "NULL"} {
+    error "repeaters: $tree_port has no port buffer"
+  }
+  set port_xy [port_center $bterm]
+  $port_buffer swapMaster $port_buffer_master
+  $port_buffer setPlacementStatus PLACED
+  place_near $port_buffer $port_xy
+  lappend ::fixed $port_buffer
+
+  # Buffers that timing-driven placement hung on the net go first, so that
+  # every load sits on the port buffer's net
+  set tree {}
+  set pending [list [[$port_buffer findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $inst ni $fixed} {
+        lappend tree [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $tree] > 0} {
+    remove_buffers {*}$tree
+  }
+  puts "repeaters: [llength $tree] placement buffers removed from $tree_port"
+  set net [[$port_buffer findITerm Y] getNet]
+  set loads(east) {}
+  set loads(middle) {}
+  set loads(top) {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    switch -glob [[$iterm getInst] getName] {
+      u_die_port1 - u_die_port3 { lappend loads(east) $iterm }
+      u_die_port0 - u_die_port2 { lappend loads(middle) $iterm }
+      default { lappend loads(top) $iterm }
+    }
+  }
+  if {[llength $loads(east)] != 2 || [llength $loads(middle)] != 2} {
+    error "repeaters: $tree_port reaches [llength $loads(east)] eastern and [llength $loads(middle)] western partition pins"
+  }
+
+  set spine_middle [expr {($spine_low + $spine_high) / 2}]
+  set middle_xy [list $middle_x [expr {$spine_low - 4 * $dbu}]]
+  set foot_xy [list $middle_x $south_y]
+  set west_xy [list [expr {[$box(u_die_port2) xMin] - 3 * $dbu}] $south_y]
+  set east_xy [list $east_x $spine_middle]
+  set top_root [branch $loads(top) ${tree_port}_west $west_xy]
+  set middle_root [branch $loads(middle) ${tree_port}_middle $middle_xy]
+  set east_root [branch $loads(east) ${tree_port}_east $east_xy]
+  set foot [branch [list [$top_root findITerm A] [$middle_root findITerm A]] ${tree_port}_foot $foot_xy]
+  # east_way runs from the foot to the port, and repeat_to wants the way
+  # from the driver: reversed, else the repeaters zigzag along it
+  repeat_to [$foot findITerm A] [lreverse [east_way $foot_xy $port_xy]]
+  repeat_to [$top_root findITerm A] [list $foot_xy $west_xy]
+  repeat_to [$middle_root findITerm A] [list $foot_xy $middle_xy]
+  repeat_to [$east_root findITerm A] [list $port_xy [list $east_x [lindex $port_xy 1]] $east_xy]
+}
 
 puts "repeaters: $repeaters repeaters and branch buffers on the long nets"
 global_connect
