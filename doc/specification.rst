@@ -699,14 +699,21 @@ BUFx6f left 343 ps of slew. The nets are:
   outputs get a new BUFx4f, and the other ports keep the buffer that they
   have, moved beside the port. BUFx4f repeaters follow every 80 um on the
   way down the driver's channel and east along the south channel.
-* ``scan_en``: its port buffer, a trunk west along the south channel, a branch
-  up the middle channel to the western partitions' ``scan_en`` pins, one up
-  the east strip to the eastern partitions' pins, and a buffer at the foot of
-  the west column for the top's own loads, with repeaters every 80 um on each.
+* ``scan_en`` and ``test_mode``: each one's port buffer, a trunk west along
+  the south channel, a branch up the middle channel to the western
+  partitions' pins, one up the east strip to the eastern partitions' pins,
+  and a buffer at the foot of the west column for the top's own loads, with
+  repeaters every 80 um on each. Placement buffers on these nets are removed
+  first; left to timing-driven placement, ``test_mode`` ran 153 um along the
+  eastern spine, where no row lies, and read 379 ps at a buffer's input.
 
 The die port buffers, the bus drivers and these buffers are fixed and held
 against repair (dont-touch), so that repair neither moves, resizes nor
 removes them.
+
+The flow's ECO on the routed top mends slew to 310 ps, 10 ps under Liberty's
+limit, since its own extraction passed a bus repeater's input that sign-off
+read at 320.5 ps.
 
 Power and scan
 --------------

@@ -131,3 +131,18 @@ simulation and the four-state simulation on this netlist (their own records).
 The equivalence check compares only with ``scan_en`` at 0, and 663 of 9,595
 compare points rest on 20,000 random cycles rather than a proof, as the
 sign-off note says.
+
+die-signoff-8
+-------------
+
+On a new machine the partition was built again from commit 3cf8760 (``make
+abstract-die-port``, about 23 minutes). Its final database, LEF and three
+Liberty views came out byte-identical to those of ``die-signoff-7``. The
+configuration now runs the partition bench (``tb/dbc_die_port_tb.sv``, runs
+``send_errors`` and ``link``) as an ``[[extra_bench]]``. ``signoff run
+signoff/dbc_die_port.toml -j 6 --record``: SIGNOFF PASS, 28 checks, and
+``runs/signoff.csv`` came out unchanged (setup +31.8 ps at SS, hold +10.4 ps
+at FF, power 23.7 mW, die 12,159 um2). Commit c152732 changed the ECO
+script that the partition's flow shares with the top; the partition's
+``eco`` stage ran again and its database and views were byte-identical
+once more.

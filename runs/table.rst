@@ -506,3 +506,23 @@ with the macros and, at the top, the partitions' outlines.
      - 
      - die 79,163
      - top_route; revised floorplan and grid (north channel, die port buffers, bus drivers, long-net repeaters, trunk at triple width, 40 ps clock advance); spine 80% / 44%; hold +5.0 ps at global route; detailed route 12 violations on the trunk, 0 after trunk-top; after detailed route +17.0 ps setup, -4.8 ps hold, 24 slew misses before the ECO
+   * - top-signoff-8
+     - top
+     - sign-off, FAIL
+     - +0.0169
+     - 
+     - 0
+     - 
+     - pass
+     - die 79,163
+     - top_signoff; top-route-13's databases: 27 checks pass; ir failed only on its stale pending row (drop 1.26% / 1.28%); parasitics and port buffers pass; output setup +43.9 ps, hold +5.05 ps (FF); open slew: place3336/A 379 ps, bus_repeater390/A 320.5 ps
+   * - die-signoff-8
+     - partition
+     - sign-off, PASS
+     - +0.0318
+     - 
+     - 0
+     - 
+     - pass
+     - die 12,159
+     - die_port_signoff; the partition rebuilt on a new machine from commit 3cf8760, byte-identical to die-signoff-7's; with the partition bench ([[extra_bench]]) in the configuration: 28 checks pass, every recorded figure unchanged

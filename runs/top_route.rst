@@ -297,5 +297,42 @@ the three trunk nets again, and the router then reported 0 violations. A
 first attempt that freed only M2 and M3 left 9 on M5. After detailed
 routing the ECO read +17.0 ps of setup, -4.8 ps of hold and 24 slew or
 capacitance misses with the flow's constraints, and its first round added
-31 cells. The ECO's end, the final stage and the revised top's sign-off had
-not finished when this record was written.
+31 cells. Its second round read 4 slew or capacitance misses and added 1
+cell. The routed top was signed as ``top-signoff-8`` (record
+``top_signoff``): setup, hold, drop, parasitics, port buffers, DRC and LVS
+passed, and two pins stayed over the slew limit.
+
+Revised top, ``top-route-14``
+-----------------------------
+
+The build folder was empty at the start of this run (a new machine), so
+both levels were built again from commit 3cf8760. The partition came out
+byte-identical to the one that ``die-signoff-7`` signed (its final database,
+LEF and three Liberty views), and ``die-signoff-8`` signed it again with its
+partition bench in the configuration (SIGNOFF PASS, 28 checks, every
+recorded figure unchanged).
+
+On the top's placed database the two slew pins of ``top-signoff-8`` were
+traced (record ``top_signoff``): ``test_mode`` ran 153 um along the eastern
+spine with no row for a repeater, and 59 of the 362 bus repeaters were fed
+by BUFx6f or BUFx8 buffers that timing-driven placement had hung behind the
+bus drivers. Commit c152732 gives ``test_mode`` the repeated trunk of
+``scan_en`` in ``repeat-top`` (its port buffer, a foot buffer in the south
+channel, branches to the western partitions, the eastern partitions and the
+top's own loads, and BUFx4f repeaters every 80 um), corrects the order of
+``scan_en``'s repeaters toward the port (they had zigzagged 401, 300, 380,
+220 um along the south channel, and now stand at 340 and 260 um), and lets
+the ECO mend slew to 310 ps.
+
+A further change was tried and withdrawn before detailed routing: the
+placement buffers on the bus nets removed and the bus drivers' nets held
+against repair. At global route it read 78 slew misses (bus repeaters' inputs
+up to 374 ps) and -10.5 ps of setup; without it, 69 misses and -20.1 ps.
+Both are global-route estimates. ``top-route-13``'s global-route reports
+were lost with the old machine, so they cannot be compared; of the pins
+that read over the limit here, only ``bus_repeater390/A`` was over it at
+``top-signoff-8``. The worst setup path at global route is the reset into
+``u_die_port3`` through ``route_plan27`` (whose input reads 440 ps at the
+estimate), as in ``top-route-13``, where it read +1.6 ps at global route and
+passed at sign-off.
+

@@ -148,3 +148,54 @@ the top's chain list: the build folder's list had been written by
 ``top-route-10``'s stitch stage, not by ``top-route-8``'s (8 chains listed,
 8 differ). With the list that the clean checkout of commit 1f61061 wrote
 (its flow stitches as ``top-route-8`` did) it passes at both levels.
+
+top-signoff-8 (revised top)
+---------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on the database of
+``top-route-13`` (the revised floorplan and grid, flow of commit 1b8d9d1),
+about 25 minutes, most of it the DRC deck. Verdict: SIGNOFF FAIL, 27 checks
+passed. ``ir`` failed only on its pending row, under which nothing failed
+any more ("nothing fails under the pending row dbc_top:ir: remove the
+row"), and the row was removed. ``electrical`` was open on slew. The
+figures, from the run's report (excerpt ``signoff/dbc_top.txt`` as it stood
+at commit c07da6f):
+
+* slack, func, SS / TT / FF: setup +16.9 / +150.5 / +226.6 ps inside (from
+  ``cp_wr_valid`` to ``u_ingest.write_count[3]``), die outputs +43.9 /
+  +156.6 / +223.3 ps (``die1_tx_data[201]``); hold +16.8 / +11.0 / +5.05 ps.
+  shift: setup +1,400 / +1,561 / +1,647 ps, hold as func. TNS 0.
+* clocks: port-register skew 8.3 ps at SS (limit 47.2), clock slew 19.1 ps
+  at TT.
+* ir: 1.2561% on VDD (at ``sram_clock_buffer_1``) and 1.2821% on VSS (at the
+  epoch table's register file), with the 45 VDD and 36 VSS pads of the bump
+  pattern as 720 and 576 feed points. An estimate: it rests on the SRAM
+  views' own power.
+* parasitics and ``port_buffers`` passed ("0 ports meet logic with no
+  buffer or pad between"), and their 'tool:' rows were removed.
+* drc (164 of the die's 820 windows), lvs, routing: pass. Power 146.9 mW (an
+  estimate). Die 79,163 um2 (402.832 x 196.516 um), core 78,417 um2.
+* electrical, slew: ``place3336/A`` at 378.9 / 375.6 / 375.0 ps (SS / TT /
+  FF) in both modes, and ``bus_repeater390/A`` at 320.5 ps at SS, against
+  Liberty's 320 ps.
+
+The two pins were traced in the next session, on the placed database of the
+same flow rebuilt from the commit (names and places repeat at a fixed thread
+count):
+
+* ``place3336`` is a BUFx10 that timing-driven placement hung on
+  ``test_mode``. The net ran from a BUFx24 by the east edge (x = 370 um)
+  153 um west along the eastern spine, where no row lies, to ``place3336``
+  in the middle channel. The nearly equal slew at the three corners marks a
+  wire, not a weak driver. The flow's ECO may add a repeater only on a row
+  toward the loads, and found none. The stage ``repeat-top`` now gives
+  ``test_mode`` the repeated trunk that ``scan_en`` has (commit c152732).
+* ``bus_repeater390``'s input was driven by a BUFx8 (``wire2703``) that
+  timing-driven placement had put behind a second BUFx8 behind the bit's
+  BUFx12f bus driver; 59 of the 362 bus repeaters were fed so. Holding the
+  bus drivers' nets against repair, with those buffers removed, was tried
+  at global route and withdrawn: 78 slew misses and -10.5 ps of setup at
+  global route, against 69 misses and -20.1 ps without the hold, both on
+  global-route parasitics (record ``top_route``, ``top-route-14``). The
+  flow's ECO now mends slew to 310 ps, 10 ps under Liberty's limit, since
+  its own extraction had passed a pin that sign-off read 0.5 ps over.

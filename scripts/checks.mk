@@ -99,8 +99,10 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
-# The die ports joined by abutment come from the die-port pin check on the
-# two levels' final databases, which must pass first
+# The die-port pin check on the two levels' final databases must pass first.
+# It also lists die ports joined to their partition pins by abutment; the
+# revised floorplan buffers every die port, so that list comes out empty,
+# and flat timing then requires every driver to be annotated in full
 flat-timing:
 	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/abutted_ports.txt
 	@env DBC_TOP_ODB=$(DIE_PINS_TOP_ODB) DBC_DIE_ODB=$(DIE_PINS_DIE_ODB) DBC_ABUTTED_LIST=$(FLAT_OUT)/abutted_ports.txt \

@@ -3,7 +3,8 @@
 # and hold inside the partition alone, one sta session each
 # Usage: flat_timing.sh OUT TOP_NETLIST PARTITION_NETLIST TOP_SPEF_FOLDER PARTITION_SPEF_FOLDER CLOCK_TREE_BUILT "MODES" "CORNERS" [ABUTTED_PORTS]
 # ABUTTED_PORTS: the die ports that check_die_port_pins.tcl found joined to
-# their partition pins by abutment (see flat_timing.tcl)
+# their partition pins by abutment (see flat_timing.tcl); empty on the
+# revised floorplan, where every die port has its own buffer and wire
 set -u
 out=$1 top_netlist=$2 partition_netlist=$3 top_spef=$4 partition_spef=$5 tree=$6 modes=$7 corners=$8
 abutted=${9:-}

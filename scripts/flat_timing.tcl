@@ -83,6 +83,8 @@ set misses {}
 # port of DBC_ABUTTED_NETS: a die port that check_die_port_pins.tcl found
 # joined to its partition pin by abutment, whose top net has no wire and so
 # nothing to extract, while the partition's part of the net is annotated.
+# On the revised floorplan every die port has its own buffer and wire, the
+# list is empty, and no partly annotated driver passes.
 set abutted_ports {}
 if {$scope == "flat" && [info exists ::env(DBC_ABUTTED_NETS)] && $::env(DBC_ABUTTED_NETS) != ""} {
   set channel [open [need_file $::env(DBC_ABUTTED_NETS)]]
