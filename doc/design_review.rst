@@ -218,11 +218,12 @@ was reviewed in turn. Its findings continue the first table's numbering.
        BUFx12f driver per bit at the spine's mouth, and the scan outputs,
        the APB read side, ``scan_en`` and ``test_mode`` get port buffers at
        the east edge and repeaters every 80 um, fixed before repair and
-       routing; the ECO mends slew to 10 ps under the limit.
+       routing.
      - slew at sign-off of ``top-route-13`` in both modes at SS, TT and FF
        (``top-signoff-8``: two pins over, on ``test_mode`` and one bus bit,
        traced in the top sign-off record) and of ``top-route-14``
-       (``top-signoff-9``); the probe table in the power-grid record
+       (``top-signoff-10``: one bus bit at 321.1 ps, open); the probe table
+       in the power-grid record
    * - R14
      - minor
      - The revision gave 58,000 placed cells, which is the four partitions

@@ -711,10 +711,6 @@ The die port buffers, the bus drivers and these buffers are fixed and held
 against repair (dont-touch), so that repair neither moves, resizes nor
 removes them.
 
-The flow's ECO on the routed top mends slew to 310 ps, 10 ps under Liberty's
-limit, since its own extraction passed a bus repeater's input that sign-off
-read at 320.5 ps.
-
 Power and scan
 --------------
 

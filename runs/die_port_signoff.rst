@@ -146,3 +146,12 @@ at FF, power 23.7 mW, die 12,159 um2). Commit c152732 changed the ECO
 script that the partition's flow shares with the top; the partition's
 ``eco`` stage ran again and its database and views were byte-identical
 once more.
+
+die-signoff-9
+-------------
+
+The partition's ``final`` stage had written its GDS again when the shared
+ECO script changed (the GDS differs from build to build), and the top's
+sign-off then failed ``levels`` ("no run of its own has judged this GDS").
+``signoff run signoff/dbc_die_port.toml -j 6 --record`` on that build:
+SIGNOFF PASS, 28 checks, figures as ``die-signoff-8``.

@@ -526,3 +526,43 @@ with the macros and, at the top, the partitions' outlines.
      - pass
      - die 12,159
      - die_port_signoff; the partition rebuilt on a new machine from commit 3cf8760, byte-identical to die-signoff-7's; with the partition bench ([[extra_bench]]) in the configuration: 28 checks pass, every recorded figure unchanged
+   * - top-route-14
+     - top
+     - GDS
+     - 
+     - -0.0201
+     - -0.0201
+     - 0
+     - 
+     - die 79,163
+     - top_route; rebuilt on a new machine; test_mode's repeated trunk, scan_en's repeaters in order; 69 slew misses and -20.1 ps (the reset into u_die_port3) at global route; a hold on the bus nets tried at global route and withdrawn (78 misses, -10.5 ps); detailed route 137 min, 14 violations, 0 after trunk-top
+   * - top-signoff-9
+     - top
+     - sign-off, FAIL
+     - +0.0211
+     - 
+     - 0
+     - 
+     - pass
+     - die 79,163
+     - top_signoff; ECO mending slew to 310 ps (98 misses, 151 nets routed again): routing failed (39 spacing faults against the trunk), slew 3 pins (350 ps worst), levels failed (partition GDS rewritten); margin withdrawn
+   * - die-signoff-9
+     - partition
+     - sign-off, PASS
+     - +0.0318
+     - 
+     - 0
+     - 
+     - pass
+     - die 12,159
+     - die_port_signoff; the rewritten partition GDS judged again: 28 checks pass, figures as die-signoff-8
+   * - top-signoff-10
+     - top
+     - sign-off, FAIL
+     - +0.0211
+     - 
+     - 0
+     - 
+     - pass
+     - die 79,163
+     - top_signoff; ECO at Liberty's limit (22 misses, then 6): slew 1 pin (bus_repeater372/A 321.1 ps), routing 15 spacing faults against the trunk; output setup +38.9 ps, hold +5.1 ps (FF), drop 1.256% / 1.306%; flat timing func slow -29.3 ps on scan_in[6]

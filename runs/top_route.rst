@@ -336,3 +336,19 @@ that read over the limit here, only ``bus_repeater390/A`` was over it at
 estimate), as in ``top-route-13``, where it read +1.6 ps at global route and
 passed at sign-off.
 
+
+Detailed routing of ``top-route-14`` took 137 minutes, with a second build
+running beside it for most of that time, and stopped after 61 iterations
+with 14 violations: 12 rect-only on ``part_clk_w`` and ``part_clk_e``, as in
+``top-route-13``, and 2 shorts between signal nets. ``trunk-top`` (24
+minutes) left 0. Most of the detailed route's time went to stubborn-tile
+iterations on the trunk's violations, which only ``trunk-top`` mends; the
+wide rule kept off M2, M3 and M5 from the clock tree stage on would save
+them, and has not been tried.
+
+The ECO first ran with its 310 ps margin (``top-signoff-9``, record
+``top_signoff``): 98 misses on 50 nets, 151 nets routed again, 3 slew pins
+and 39 spacing faults against the trunk at sign-off. With the margin
+withdrawn, the ECO on the same routed database read 22 misses on 22 nets in
+its first round, nearly all bus bits driven by a BUFx6f, BUFx8 or BUFx3 that
+timing-driven placement had put there, each swapped for a BUFx12f.

@@ -199,3 +199,95 @@ count):
   global-route parasitics (record ``top_route``, ``top-route-14``). The
   flow's ECO now mends slew to 310 ps, 10 ps under Liberty's limit, since
   its own extraction had passed a pin that sign-off read 0.5 ps over.
+
+top-signoff-9 (ECO at 310 ps, withdrawn)
+----------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on ``top-route-14``
+with the flow of commit c152732: ``test_mode``'s repeated trunk, and the ECO
+mending slew to 310 ps. Detailed routing took 137 minutes (61 iterations,
+14 violations left: 12 rect-only on the trunk and 2 shorts), ``trunk-top``
+ended at 0. The ECO's first round read 98 misses at 310 ps on 50 nets and
+added 45 cells, routing 151 nets again; its second read 21 on 12 nets, left
+4 unmended (a BUFx12f already drives them and no row lies toward their
+loads) and added 2 cells.
+
+Verdict: SIGNOFF FAIL, 26 checks passed; failed ``routing``, ``electrical``
+and ``levels``:
+
+* routing: 39 spacing violations on M4 and M6 between nets that the ECO
+  routed again and the partition clock trunk (``eco_slew_net_1`` and
+  ``part_clk_trunk`` at 220.082, 94.272 um, and 38 more); sign-off holds
+  nets with a non-default rule to the LEF's spacing.
+* electrical, slew: 3 pins at SS, ``bus_repeater312/A`` 349.9 ps and
+  ``bus_repeater152/A`` 342.7 ps the worst; the ``test_mode`` pin of
+  ``top-signoff-8`` is gone. The ECO at 310 ps touched three times as many
+  nets as at 320 ps, and the rerouted spine nets came out slower and too
+  close to the trunk.
+* levels: the partition's GDS had been written again when the shared ECO
+  script changed, and no partition run had judged the new file.
+* slack passed all 36 items: setup +21.1 / +150.0 / +218.2 ps at SS / TT /
+  FF, hold +16.6 / +11.1 / +5.1 ps; shift setup +1,434 ps at SS. Drop
+  1.313% (9.19 mV), DRC and LVS passed. Power read 52.1 mW, because with
+  ``levels`` failing the partitions count only with their Liberty power.
+
+The ECO's margin was withdrawn (the flow goes back to mending at Liberty's
+limit) and the ECO, final stage and sign-off were run again on the same
+routed database (``top-signoff-10``). The ECO script keeps the margin as an
+option (``DBC_ECO_MAX_SLEW``) that no stage sets; its comment still reads
+as if the margin applied, and was left as it is because the partition's
+flow shares the script and would be rebuilt.
+
+top-signoff-10
+--------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on ``top-route-14``
+after the ECO without margin (flow of the commit that adds this record), 13
+minutes. Verdict: SIGNOFF FAIL, 27 checks passed; ``routing`` and
+``electrical`` failed, both listed in the pending file:
+
+* electrical, slew: one pin, ``bus_repeater372/A`` at 321.1 ps at SS in both
+  modes (312.6 at TT; at FF the worst is ``bus_repeater312/A``, 310.1 ps).
+  Its net is driven by ``wire1721``, a buffer that timing-driven placement
+  put behind the bit's bus driver; the ECO swapped it to a BUFx12f and then
+  found no row toward the loads for a repeater. ``test_mode`` and the other
+  bus bits of ``top-signoff-8`` pass.
+* routing: 15 spacing faults, 9 on M4 and 6 on M6, each between a net that
+  the ECO routed again (``net2686``, ``net4693``, ``net3742``, ``net4741``
+  and others, all bus bits near the spine's mouth or the middle channel)
+  and ``part_clk_trunk``. The router reported 0 violations after each ECO
+  round; sign-off holds the trunk's wide wire to the LEF's spacing for its
+  width. ``top-signoff-8``'s ECO, with fewer nets routed again, left none.
+  Not analysed further.
+* slack passed all 36 items: setup +21.1 / +153.3 / +221.9 ps at SS / TT /
+  FF inside, +38.9 / +154.0 / +221.9 ps at the die outputs; hold +16.6 /
+  +11.1 / +5.1 ps; shift setup +1,434 / +1,573 / +1,646 ps. TNS 0.
+* ir: 1.2561% on VDD and 1.3059% on VSS (an estimate on the SRAM views' own
+  power). ``make check-drop-sum`` adds the partition's 0.3006% / 0.3039%:
+  1.557% / 1.610%, at most 2%: pass.
+* drc (164 of 820 windows), lvs, levels, parasitics, port buffers, clocks,
+  power (146.9 mW, an estimate), goals: pass.
+
+The project's checks on this build (one at a time, not through ``make
+signoff``):
+
+* ``make check-targets`` and its self-test: pass. The self-test had failed
+  first: its planted fault could not unhook a die port buffer's inner net,
+  which the revised floorplan holds (dont-touch); the breaker script now
+  frees it, and the check then failed on the planted fault as it must.
+* ``make check-die-port-pins``: pass. Four-state and scan-shift
+  simulations and their self-tests: pass. ``make check-drop-sum`` and its
+  self-test: pass.
+* ``make flat-timing``: FAIL. Func setup at the slow corner reads -29.3 ps
+  (TNS -58.2 ps) on two endpoints: ``scan_in[6]`` through ``place3343`` (a
+  BUFx3 from timing-driven placement that drives the two western
+  partitions' scan inputs) to ``send_delta[288]``'s scan input in
+  ``u_die_port0`` and ``u_die_port2``; 412 ps of it is the wire and the
+  partition's hold buffer. In ``func`` ``scan_en`` is 0, but the flat
+  analysis still times the scan-input arc, which the partition's view does
+  not carry. Every other session passes: func hold +9.7 ps (slow) and +5.1
+  ps (fast), shift setup +1,150.2 ps, hold +5.1 ps; hold inside each
+  partition 36.8 ps at slow and 10.4 ps at fast, as alone. A listed miss.
+* Not run this session: ``make signoff`` from a clean checkout (a run was
+  started and stopped when it could not finish within the session),
+  ``signoff run --release``.

@@ -24,6 +24,7 @@ if {$::env(DBC_LEVEL) == "dbc_top"} {
   set partition_pin [[$block findInst u_die_port0] findITerm die_tx_valid]
   $buffer setDoNotTouch 0
   $port_net setDoNotTouch 0
+  $inner setDoNotTouch 0
   $partition_pin disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $inner

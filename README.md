@@ -12,43 +12,45 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 
 ![Routed top level](runs/images/dbc_top_final.png)
 
-The picture is the routed revised top (run `top-route-13`, drawn by `make
+The picture is the routed revised top (run `top-route-14`, drawn by `make
 image-top-final`). Its global-route congestion is
-`runs/images/dbc_top_groute_congestion.png` (run `top-route-13`).
+`runs/images/dbc_top_groute_congestion.png` (run `top-route-14`).
 
 ## Status
 
 Figures name their run in [runs](runs/README.rst) and the run table
-(`runs/table.rst`).
+(`runs/table.rst`). The top's figures come from the flow of the commit that
+added the `top-signoff-10` record; the partition's flow has not changed
+since commit 6a22b62.
 
-- `dbc_die_port` is signed off on the current limits: SIGNOFF PASS with 28
-  checks (run `die-signoff-7`, excerpt in `runs/signoff/dbc_die_port.txt`).
-  The partition's flow has not changed since commit 6a22b62.
-- `dbc_top` (revised floorplan and grid, run `top-route-13`, sign-off
-  `top-signoff-8` on this commit's flow) reads SIGNOFF FAIL with 27 checks
-  passing. Setup, hold, clocks, parasitics, port buffers, DRC, LVS, routing
-  and the static drop pass: drop 1.26% on VDD and 1.28% on VSS (estimate),
-  setup +16.9 ps internal and +43.9 ps at the die outputs (SS), hold +5.1
-  ps (FF). Open: two slew pins (379 ps and 320.5 ps against 320). The ir
-  check failed only because its pending row had nothing under it, and the
-  row is removed. Excerpt in `runs/signoff/dbc_top.txt`.
-- The revision: a north channel of 7 um, a buffer of its own at every die
-  port, a BUFx12f bus driver per bit at the spine's mouth, repeaters every
-  80 um on the long nets, a wide partition clock trunk clocked 40 ps ahead
-  of the top's registers, a register-file grid and a 2.0 um M8/M9 mesh on
-  7.2 um fed from 16 um pads on 43.2 um (specification, Floorplan and Power
-  and scan).
+- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (runs
+  `die-signoff-8` and `die-signoff-9`, with its own bench in the
+  configuration; excerpt in `runs/signoff/dbc_die_port.txt`).
+- `dbc_top` (run `top-route-14`, sign-off `top-signoff-10`) read SIGNOFF
+  FAIL with 27 checks passing; its two failing items are now rows of
+  `signoff/pending` (a run since would read OPEN; none was made):
+  - slew: one pin, `bus_repeater372/A`, at 321.1 ps against 320 at SS;
+  - routing: 15 spacing faults on M4 and M6 between nets that the ECO
+    routed again and the partition clock trunk.
+  Setup, hold, clocks, drop, parasitics, port buffers, DRC and LVS pass:
+  setup +21.1 ps inside and +38.9 ps at the die outputs (SS), hold +5.1 ps
+  (FF), drop 1.256% on VDD and 1.306% on VSS (estimate).
+- Flat timing of the top with its four routed partitions fails in one of
+  sixteen sessions: func setup at the slow corner reads -29.3 ps on
+  `scan_in[6]` into two partitions' scan inputs (record `top_signoff`).
+- Last changes: `test_mode` now has the repeated trunk of
+  `scan_en` (it read 379 ps along the eastern spine). An ECO slew margin of
+  10 ps was tried and withdrawn (`top-signoff-9`): it routed three times as
+  many nets again and left more faults.
 - RTL is frozen at commit 111a2a8. Coverage is 100% of lines and branches at
-  both levels. Mutants: none survives at the partition with its own bench
-  (runs `send_errors` and `link`), and four survive at the top that no top
-  pin reaches, listed with reasons in `runs/README.rst`.
+  both levels. Mutants: none survives at the partition with its own bench,
+  and four survive at the top that no top pin reaches, listed with reasons in
+  `runs/README.rst`.
 - `make bench-depth` shows full rate at `ELASTIC_DEPTH` 3 and 4 and 66% at 2
   (record `elastic_depth`). The design stays at depth 5.
-- `make handoff` and `make check-drop-sum` exist and pass their self-tests.
-  The hand-off set has not been built from the revised top, and the drop
-  sum fails until the top's drop is signed within its share.
-- `make signoff` from a clean checkout was last run on commit 6a22b62 (record
-  `make_signoff`), not on this flow.
+- `make signoff` from a clean checkout was last run to the end on commit
+  6a22b62 (record `make_signoff`), not on this flow. Release 1.0 is not
+  made: the top is not signed off.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -62,12 +64,18 @@ Figures name their run in [runs](runs/README.rst) and the run table
 | partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-7` | met |
 | partition outline | at most 12,200 um2 | 12,159 um2 (utilization 56.2%) | `die-signoff-7` | met |
 | partition power | estimate | 23.7 mW | `die-signoff-7` | estimate |
-| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-route-13` floorplan | met |
-| top static drop | at most 1.5% | 1.26% / 1.28% (estimate) | `top-signoff-8` | met |
-| top setup, SS (internal / die outputs) | at least 0 | +16.9 / +43.9 ps | `top-signoff-8` | met |
-| top hold, FF | at least 0 | +5.1 ps | `top-signoff-8` | met |
-| top DRC, LVS, router violations | 0 | pass, pass, 0 | `top-signoff-8` | met |
-| top slew | at most 320 ps | 2 pins, 379 ps worst | `top-signoff-8` | open |
+| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-10` | met |
+| top static drop | at most 1.5% | 1.256% / 1.306% (estimate) | `top-signoff-10` | met |
+| drop of both levels added | at most 2% | 1.557% / 1.610% (estimate) | `make check-drop-sum` on `top-signoff-10`, `die-signoff-9` | met |
+| top setup, func, SS / TT / FF (internal) | at least 0 | +21.1 / +153.3 / +221.9 ps | `top-signoff-10` | met |
+| top setup at the die outputs, SS | at least 0 | +38.9 ps | `top-signoff-10` | met |
+| top hold, SS / TT / FF | at least 0 | +16.6 / +11.1 / +5.1 ps | `top-signoff-10` | met |
+| top setup, shift, SS | at least 0 | +1,434 ps | `top-signoff-10` | met |
+| top DRC, LVS | 0 | pass, pass | `top-signoff-10` | met |
+| top routing | 0 | 15 spacing faults against the trunk | `top-signoff-10` | open |
+| top slew | at most 320 ps | 1 pin, 321.1 ps | `top-signoff-10` | open |
+| top power | estimate | 146.9 mW | `top-signoff-10` | estimate |
+| flat timing, 16 sessions | at least 0 | func setup, slow: -29.3 ps; the rest pass | `make flat-timing` on `top-signoff-10` | open |
 
 The SRAM views are typical-only fakes derated by 10%, so every timing, power
 and drop figure that rests on them is an estimate.
