@@ -291,3 +291,8 @@ signoff``):
 * Not run this session: ``make signoff`` from a clean checkout (a run was
   started and stopped when it could not finish within the session),
   ``signoff run --release``.
+
+With the two rows in ``signoff/pending``, ``signoff run --only
+electrical,routing`` read both checks OPEN (no full run since).
+``make handoff`` (run ``handoff-2``) built the hand-off set from these
+databases and passed its checks (record ``handoff``).

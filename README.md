@@ -48,6 +48,11 @@ since commit 6a22b62.
   `runs/README.rst`.
 - `make bench-depth` shows full rate at `ELASTIC_DEPTH` 3 and 4 and 66% at 2
   (record `elastic_depth`). The design stays at depth 5.
+- `make handoff` (run `handoff-2`, record `runs/handoff.rst`) built the
+  hand-off set of both levels from these databases and passed its checks;
+  it is not a release set, since the top is not signed off.
+- A `signoff run --only electrical,routing` with the two pending rows read
+  both items OPEN.
 - `make signoff` from a clean checkout was last run to the end on commit
   6a22b62 (record `make_signoff`), not on this flow. Release 1.0 is not
   made: the top is not signed off.
