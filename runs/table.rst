@@ -606,3 +606,13 @@ with the macros and, at the top, the partitions' outlines.
      - 
      - die 79,163
      - top_route; flow of 1160825 (trunk rule, scan-input trunks, bus nets as placement leaves them) in the build folder; partition byte-identical to die-signoff-9's; 78 slew misses at global route (75 bus repeater inputs, up to 374 ps); not routed further
+   * - top-route-18
+     - top
+     - ECO (stopped)
+     - 
+     - +0.0210
+     - 0
+     - 0
+     - 7
+     - die 79,163
+     - top_route; flow of 1160825 continued from top-route-17: detailed route 4 h 18 min, 7 M6 violations over the west column, none on the trunk; ECO extraction +21.0 ps setup, -2.1 ps hold, 24 slew misses; stopped in the ECO's first round for lack of session time

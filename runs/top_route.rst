@@ -496,3 +496,83 @@ The flow's own extraction of that database read 321.1, 315.6 and 293.4 ps
 at the three pins, where sign-off had read 321.1, 319.8 and 317.1 ps on routes
 within 1 um of these on each layer, so the flow's extraction can read up to 24 ps under
 sign-off's on these nets. Neither setting moves a bus net off M2 in an ECO.
+
+HEAD's flow routed, ``top-route-18``
+------------------------------------
+
+``make final-top`` in the build folder, on the flow of commit 1160825,
+continued from ``top-route-17``'s global route. Every stage up to global
+route was up to date by content. Detailed routing (``droute.tcl``, 8 threads)
+took 4 h 18 min (cpu 16 h 25 min). It fell to 10 violations by its 25th
+iteration, after about 1 h 30 min, then moved between 7 and 41 until its
+64th and last, and ended with 7:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0267] cpu time = 16:24:53, elapsed time = 04:18:04, memory = 10808.50 (MB), peak = 14036.68 (MB)
+
+All seven are on M6 over the west column (x 25 to 54 um, y 71 to 96 um):
+six shorts and one spacing fault, between logic nets or against VDD. None
+involves the partition clock trunk, where ``top-route-14`` had 15 spacing
+faults at sign-off. The ECO's first extraction read setup +21.0 ps and hold
+-2.1 ps (flow SDC, slow and fast corners), and 24 slew misses. Its first
+round swapped 23 drivers to BUFx12f, added one repeater 12 um toward the
+loads of ``spine_delta[18]``, and added 29 cells with 104 nets routed
+again. The run was stopped in that round's detailed route, at 2
+violations, because the
+session had too little time left to finish the ECO, the final stage and
+sign-off. The detailed-route database and its key are kept in the build
+folder, so ``make final-top`` resumes at the ECO.
+
+Probe: the bus drivers made stronger and moved toward the spine's mouth in the ECO
+---------------------------------------------------------------------------------
+
+On ``top-route-14``'s sign-off parasitics at SS, swapping the drivers of
+the four worst spine halves in the timing engine alone, with the
+parasitics unchanged, moved the bus repeater inputs as follows (ps):
+
+.. code-block:: text
+
+   pin                  as routed  BUFx16f  BUFx24  BUFx24 (SLVT)
+   bus_repeater372/A    321.1      314.9    309.7   307.6
+   bus_repeater221/A    319.8      304.1    300.6   298.2
+   bus_repeater312/A    317.1      312.5    309.1   306.7
+   bus_repeater247/A    311.8      278.2    272.9   270.6
+
+The drivers of those halves are placement's buffers (``wire*``, BUFx6f to
+BUFx12f), 6 to 17 um west of the mouth. A scratch branch of the ECO then
+treated every bus repeater input over 290 ps on the flow's extraction as a
+miss. It swapped the driver of such a half for a BUFx24 and moved it, in
+rows within 15 um of its own, to the free spot nearest to the half's bus
+repeater. The scratch branch ran both ECO rounds on ``top-route-14``'s
+detailed-route database. The first round moved 42 drivers by 2 to 25 um
+of way; the second moved 14 more. The rounds routed 148 and 60 nets
+again. On the flow's extraction of the result, the
+spine halves were worse, not better:
+
+.. code-block:: text
+
+   bus repeater inputs over 320 / 310 / 300 / 290 ps: 9 / 11 / 14 / 17
+   worst: bus_repeater311/A 376.1, bus_repeater285/A 368.9, bus_repeater294/A 363.9
+   slew misses 10, setup +13.4 ps, hold +5.1 ps (flow SDC)
+
+``top-route-14``'s own ECO had left one pin over 320 ps. The spine halves
+that an ECO routes again come back longer or on higher-resistance tracks,
+since the rest of the bus already holds the spine's tracks. That outweighs
+the stronger driver and the shorter way. The change was not taken into the
+flow. Mending the spine halves needs the right drivers and places before
+detailed routing, not after.
+
+The scratch ECO ran with 8 threads, since the flow's setup pins that count,
+beside the detailed route of ``top-route-18``: 16 threads on 15 cores for
+about 90 minutes.
+
+Timing views one corner a session
+---------------------------------
+
+The partition's Liberty views are written in sessions of one corner each:
+``abstract-die-port`` runs ``abstract.tcl`` three times, with one corner
+given each time, and the hand-off runs ``timing_model.tcl`` once for each
+corner. Both read an SDC without driving cells. So the fast view cannot take
+the slow corner's clock-to-output from a shared session.

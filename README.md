@@ -22,8 +22,9 @@ the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
 Figures name their run in [runs](runs/README.rst) and the run table
 (`runs/table.rst`). The top's signed figures still come from `top-route-14`
 (sign-off `top-signoff-10`, flow of commit c152732 with its later flow.mk
-change). The flow at HEAD (commit 1160825 and after) has not been routed:
-see "Open" below.
+change). The flow at HEAD (commit 1160825 and after) has been routed
+(`top-route-18`) but not yet taken through its ECO or signed off: see "Open"
+below.
 
 - `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-9`),
   and with the release bars, `signoff run --release`: SIGNOFF PASS, 29
@@ -56,7 +57,17 @@ see "Open" below.
   withdraws the bus hold; the flow at HEAD, with the trunk rule and the
   scan-input trunks, reached global route (`top-route-17`: setup -13.1 ps
   on the reset into `u_die_port3`, as before, hold +5.0 ps, overflow 0, 78
-  slew misses at the estimate) and has not been routed further.
+  slew misses at the estimate). Its detailed route (`top-route-18`) took
+  4 h 18 min and ended with 7 M6 violations over the west column, none on
+  the trunk. The ECO's extraction read setup +21.0 ps, hold -2.1 ps and 24
+  slew misses. The run was stopped in the ECO's first round, for lack of
+  session time. The build folder keeps its detailed-route database, so
+  `make final-top` resumes at the ECO.
+- An ECO that made the spine halves' drivers BUFx24 and moved them toward
+  the spine's mouth left the bus worse (9 inputs over 320 ps, up to 376
+  ps, on `top-route-14`'s database), since the halves that it routes again
+  come back longer. It was not taken into the flow (probe in
+  `runs/top_route.rst`).
 - The bus's western halves are 160 um runs with no row on the way. Their
   slew at SS is set by the wire: `top-signoff-10` read 121 to 321 ps at the
   362 bus repeater inputs. No one layer explains the spread: 5 of the 14
@@ -68,9 +79,9 @@ see "Open" below.
   `runs/top_route.rst`), and the flow's extraction read up to 24 ps under
   sign-off's on them, so the ECO's own slew check passes nets that sign-off
   fails.
-- Detailed routing of the top takes 137 to 169 minutes, most of it on M6
+- Detailed routing of the top takes 137 to 258 minutes, most of it on M6
   violations over the west column's register-file grid (`top-route-14`,
-  `-16`), so a clean `make signoff` needs most of a session.
+  `-16`, `-18`), so a clean `make signoff` needs most of a session.
 - `make signoff` from a clean checkout has not passed on the revised top, so
   release 1.0 is not made and `v1.0` is not tagged. `signoff run --release`
   has not been run on the top.
