@@ -576,3 +576,70 @@ The partition's Liberty views are written in sessions of one corner each:
 given each time, and the hand-off runs ``timing_model.tcl`` once for each
 corner. Both read an SDC without driving cells. So the fast view cannot take
 the slow corner's clock-to-output from a shared session.
+
+The spine halves' drivers in ``top-route-18``, and stage ``spine-top``, ``top-route-19``
+---------------------------------------------------------------------------------------
+
+A probe read every bus repeater input of ``top-route-18``'s detailed-route
+database on the ECO's own extraction (``eco_rc.spef``, flow SDC, slow
+corner), with each half's driver and its routed length by layer (from the
+routed wires). By the half's main layer (over 100 um on it) and its
+driver (ps):
+
+.. code-block:: text
+
+   layer  driver    halves  mean  worst  over 320
+   M2     BUFx12f        8   234    289         0
+   M2     BUFx8         72   275    384        11
+   M2     BUFx6f        14   278    410         4
+   M4     BUFx12f       92   245    336         1
+   M4     BUFx8          9   282    328         2
+   M4     BUFx6f         5   286    375         1
+   M6     BUFx12f       42   191    251         0
+   M6     BUFx8         30   215    304         0
+   M6     BUFx6f        15   244    290         0
+   M6     BUFx3          1   371    371         1
+   mixed  BUFx12f       38   219    280         0
+   mixed  BUFx8         30   231    330         2
+   mixed  BUFx6f         6   274    354         1
+
+Of the 24 halves over 320 ps, 23 were driven by a BUFx6f, BUFx8 or BUFx3;
+the 180 halves that their BUFx12f bus driver drove alone read at most
+289 ps, but one (``bus_repeater152/A``, 336.5 ps, 211 um with a detour on
+M3 and M5, its driver's input at 73 ps). The driver census of the stage
+databases shows where the weak drivers came from: after the clock tree's
+balance, 301 halves were driven by a BUFx12f, 23 by a BUFx6f, 36 by a
+BUFx8 and 2 by a BUFx3. After global-route repair only 180 were driven by
+a BUFx12f. That repair reads the halves' slew on its estimate (25 to
+165 ps above sign-off on these pins in ``top-route-14``) and, with no row
+along the spine, can only hang its buffer west of the mouth, ahead of the
+same 160 um of wire. The ECO then swaps the weak drivers and routes their
+halves again, and the new routes come back longer (probe above).
+
+Stage ``spine-top`` (``spine_drivers.tcl``, between ``balance-top`` and
+``groute-top``) makes every driver of a western half a BUFx16f of its
+own threshold flavour, moves a driver that stands more than 12 um west of
+the spine's mouth toward it, and holds drivers and halves against later
+repair. Its lines in ``top-route-19``:
+
+.. code-block:: text
+
+   spine_drivers: 362 drivers of western halves: BUFx12f_ASAP7_75t_L 301 BUFx6f_ASAP7_75t_L 23 BUFx8_ASAP7_75t_L 36 BUFx3_ASAP7_75t_L 2
+   spine_drivers: 362 drivers made BUFx16f, 18 moved to within 12 um of the mouth at x = 72.0 um
+   spine_drivers: 362 western halves held against repair
+   spine_drivers: after: BUFx16f_ASAP7_75t_L 362; farthest driver 12.7 um west of the mouth
+
+At global route (flow SDC, slow corner, global-route parasitics) setup read
+-15.6 ps on the reset into ``u_die_port3`` through ``route_plan27``, as in
+``top-route-17`` (-13.1 ps), hold +5.0 ps, overflow 0, the western spine
+80% full. The estimate listed 76 slew misses (78 in ``top-route-17``); as
+above, the estimate does not judge these nets. All 362 halves were still
+driven by their BUFx16f after global-route repair. Commit 6ca9599; the
+detailed route started from that global route.
+
+This is the same kind of change as commit d8c67d2's hold on the bus
+drivers' nets, which ``top-route-16`` routed with 28 bus repeater inputs
+over 320 ps (up to 399.7 ps) on halves driven by their BUFx12f alone. That
+result disagrees with ``top-route-18``'s 180 such halves and is not
+explained here: ``top-route-16``'s databases are gone, and its record
+holds only the bus's length by layer.
