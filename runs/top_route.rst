@@ -643,3 +643,24 @@ over 320 ps (up to 399.7 ps) on halves driven by their BUFx12f alone. That
 result disagrees with ``top-route-18``'s 180 such halves and is not
 explained here: ``top-route-16``'s databases are gone, and its record
 holds only the bus's length by layer.
+
+Probe: every spine half on a BUFx16f or BUFx24, at sign-off's parasitics
+-------------------------------------------------------------------------
+
+On ``top-signoff-10``'s database and SS parasitics (``top-route-14``, func
+SDC), with the sign-off's Liberty set, every driver of a western half was
+swapped in the timing engine alone, with the parasitics unchanged. The
+drivers there were 206 BUFx12f, 130 BUFx8 and 26 BUFx6f. Bus repeater
+inputs (ps):
+
+.. code-block:: text
+
+   drivers        worst  next                         over 320  over 300
+   as routed      321.1  319.8, 317.1, 311.8, 310.5          1        13
+   all BUFx16f    314.9  312.5, 304.1, 302.8, 301.1          0         5
+   all BUFx24     309.7  309.1, 300.6, 299.8, 295.5          0         3
+
+So on those routes BUFx16f drivers would have kept every input under the
+limit by 5.1 ps, and BUFx24 drivers by 10.3 ps. The margin is small
+against the spread between routes, which ``top-route-19`` reads after its
+detailed route.
