@@ -616,3 +616,43 @@ with the macros and, at the top, the partitions' outlines.
      - 7
      - die 79,163
      - top_route; flow of 1160825 continued from top-route-17: detailed route 4 h 18 min, 7 M6 violations over the west column, none on the trunk; ECO extraction +21.0 ps setup, -2.1 ps hold, 24 slew misses; stopped in the ECO's first round for lack of session time
+   * - top-route-18b
+     - top
+     - GDS
+     - 
+     - +0.0210
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - top_route; top-route-18's detailed route taken through the ECO (24 misses: 23 swaps to BUFx12f, 1 repeater, 28 hold buffers, 104 nets routed again; then 6 misses, 2 left unmended, 10 nets routed again) and the final stage; router 0
+   * - top-signoff-11
+     - top
+     - sign-off, FAIL
+     - +0.0210
+     - 
+     - 0
+     - 
+     - pass
+     - die 79,163
+     - top_signoff; slew 3 pins at SS (bus_repeater318/A 351.5 ps), routing 20 M4 spacing faults against the trunk on halves that the ECO routed again, levels (partition GDS rewritten before die-signoff-10); hold +5.1 ps (FF); flat timing passes (func slow +6.4 ps)
+   * - die-signoff-10
+     - partition
+     - sign-off, PASS
+     - +0.0318
+     - 
+     - 0
+     - 
+     - pass
+     - die 12,159
+     - die_port_signoff; the partition rebuilt in top-route-17 (GDS rewritten) judged again: 28 checks pass, figures as die-signoff-9
+   * - top-route-19
+     - top
+     - global route
+     - 
+     - -0.0156
+     - -0.0156
+     - 0
+     - 
+     - die 79,163
+     - top_route; stage spine-top (commit 6ca9599): 362 western halves on BUFx16f drivers, held; reset into u_die_port3 as before; hold +5.0 ps; 76 slew misses at the estimate; detailed route started

@@ -664,3 +664,24 @@ So on those routes BUFx16f drivers would have kept every input under the
 limit by 5.1 ps, and BUFx24 drivers by 10.3 ps. The margin is small
 against the spread between routes, which ``top-route-19`` reads after its
 detailed route.
+
+``top-route-18`` through its ECO, ``top-route-18b``
+---------------------------------------------------
+
+``make final-top`` resumed from ``top-route-18``'s detailed-route database
+(the flow of commit 1160825, unchanged at e18f313). The ECO's lines:
+
+.. code-block:: text
+
+   round 1: worst slack max 21.0, min -2.1; 24 slew and capacitance misses
+            23 drivers swapped to BUFx12f; spine_delta[18]: repeater 12.0 um toward its loads
+            28 hold buffers; 29 cells added, 104 nets routed again (detailed route 73 min)
+   round 2: worst slack max 21.0, min 4.9; 6 misses on 6 nets
+            net4754, net4846: driver already BUFx12f, no row toward the loads, left unmended
+            1 hold buffer; 2 cells added, 10 nets routed again
+   final, extracted: worst slack max 21.0, min 5.1; router violations 0
+
+The ECO's own extraction left ``bus_repeater318/A`` at 351.6 ps on
+``net4754``, a half that the first round had swapped to a BUFx12f and
+routed again (372.6 ps on its BUFx8 before). Sign-off of this database is
+``top-signoff-11`` (record ``top_signoff``).

@@ -296,3 +296,59 @@ With the two rows in ``signoff/pending``, ``signoff run --only
 electrical,routing`` read both checks OPEN (no full run since).
 ``make handoff`` (run ``handoff-2``) built the hand-off set from these
 databases and passed its checks (record ``handoff``).
+
+``top-signoff-11`` and ``die-signoff-10``
+-----------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 6 --record`` on ``top-route-18b``
+(the flow of e18f313, run while ``top-route-19`` routed beside it): SIGNOFF
+FAIL, 26 checks passing, on three:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst bus_repeater318/A 0.3515 ns (at most 0.32), bus_repeater383/A 0.3203 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst bus_repeater318/A 0.345 ns (at most 0.32)
+         fail slew/func/FF: 1 pins over; worst bus_repeater318/A 0.3435 ns (at most 0.32)
+         (shift mode: the same pins)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 20 ... net4739 and part_clk_trunk at 69.917 97.656 um, net4742 and part_clk_trunk at 112.281 97.728 um ...
+   FAIL  levels       0 of 1 items passed
+         fail dbc_die_port: no run of its own has judged this GDS
+
+* slew: all three pins are bus repeater inputs; ``bus_repeater318/A`` is
+  the half that the ECO swapped and routed again.
+* routing: the 20 M4 spacing faults lie along the partition clock trunk at
+  y = 97.5 to 104.4 um. 18 of them are on halves that the ECO swapped and
+  routed again (``net4739``, ``net4742``, ``net4790``, ``net4798``,
+  ``net4802``), and two are on ``spine_ack_version[2]`` and
+  ``spine_delta[282]``. The router read 0. The trunk rule kept the first
+  detailed route clear of the trunk, and the ECO's routes again came out
+  closer than sign-off's spacing for the trunk's width.
+* levels: ``top-route-17`` had rebuilt the partition from its clock tree
+  stage, and its GDS, which differs from build to build, had not been
+  judged. ``die-signoff-10`` (``signoff run signoff/dbc_die_port.toml -j 6
+  --record``) then read SIGNOFF PASS, 28 checks, with the figures of
+  ``die-signoff-9`` (setup +31.8 ps, hold +10.4 ps, drop 0.301% / 0.304%,
+  23.7 mW, 12,159 um2).
+* With ``levels`` failing, sign-off counted the partitions with their
+  Liberty view alone, so the power that this run wrote to
+  ``runs/signoff.csv`` (52.1 mW) leaves them out. ``signoff run --only
+  levels,power,ir`` after ``die-signoff-10`` (no sign-off) read ``levels``
+  pass, 146.94 mW ("each dbc_die_port counts with the 23.7 mW of its own
+  run"), and the drop at 1.26% on VDD and 1.37% on VSS, as the full run.
+* Passing: slack (setup +21.0 / +136.6 / +205.9 ps at SS / TT / FF, hold
+  +17.0 / +11.7 / +5.1 ps, shift setup +1,457 ps, TNS 0), drop 1.2563% /
+  1.3697% (estimate), DRC, LVS, parasitics, port buffers, clocks, goals
+  (79,163 um2), bench, mutants (four survivors listed by the tool, as
+  before).
+
+The project's checks on this build:
+
+* ``make flat-timing``: PASS in all eight sessions. Func setup at the slow
+  corner +6.4 ps (was -29.3 ps on ``scan_in[6]`` in ``top-signoff-10``),
+  func hold +18.0 ps slow and +5.1 ps fast, shift setup +1,173.6 ps, hold
+  inside each partition 36.8 ps slow and 10.4 ps fast. The scan-input
+  trunks of commit d8c67d2 mend the miss.
+* ``make check-drop-sum``: PASS, VDD 1.5569% and VSS 1.6736% over the two
+  levels (at most 2%), from ``die-signoff-10`` and this run.
