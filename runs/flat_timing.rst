@@ -124,3 +124,26 @@ abutted die ports"; the three earlier cases still fail as they should.
 
 On ``top-signoff-4``'s files (the same databases) ``make flat-timing``
 passed again with the same figures, and its self-test with its four cases.
+
+``top-signoff-11`` with ``die-signoff-10``
+------------------------------------------
+
+``make flat-timing`` on ``top-route-18b``'s files (sign-off netlists and
+parasitics of ``top-signoff-11`` and ``die-signoff-10``): PASS in all eight
+sessions. The miss of ``top-signoff-10`` (func setup at the slow corner,
+-29.3 ps on ``scan_in[6]``) is gone, since ``repeat-top`` gives the ten
+partition scan inputs repeated trunks (commit d8c67d2):
+
+.. code-block:: text
+
+    scope     mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  hold inside each partition (ps)
+    flat      func   slow          6.4          0.0       18.0          0.0  36.8 36.8 36.8 36.8
+    partition func   slow         34.1          0.0       36.8          0.0  36.8
+    flat      shift  slow       1173.6          0.0       22.7          0.0  44.7 44.7 44.7 44.7
+    partition shift  slow       7703.4          0.0       44.7          0.0  44.7
+    flat      func   fast        208.4          0.0        5.1          0.0  10.4 10.4 10.4 10.4
+    partition func   fast        162.9          0.0       10.4          0.0  10.4
+    flat      shift  fast       1487.0          0.0        5.1          0.0  10.4 10.4 10.4 10.4
+    partition shift  fast       7831.5          0.0       10.4          0.0  10.4
+
+The self-test was not run again on these files.
