@@ -337,8 +337,9 @@ FAIL, 26 checks passing, on three:
   levels,power,ir`` after ``die-signoff-10`` (no sign-off) read ``levels``
   pass, 146.94 mW ("each dbc_die_port counts with the 23.7 mW of its own
   run"), and the drop at 1.26% on VDD and 1.37% on VSS, as the full run.
-* Passing: slack (setup +21.0 / +136.6 / +205.9 ps at SS / TT / FF, hold
-  +17.0 / +11.7 / +5.1 ps, shift setup +1,457 ps, TNS 0), drop 1.2563% /
+* Passing: slack (setup +21.0 / +153.6 / +228.6 ps at SS / TT / FF inside,
+  +21.3 / +136.6 / +205.9 ps at the die outputs, hold +17.0 / +11.7 / +5.1
+  ps, shift setup +1,457 ps, TNS 0), drop 1.2563% /
   1.3697% (estimate), DRC, LVS, parasitics, port buffers, clocks, goals
   (79,163 um2), bench, mutants (four survivors listed by the tool, as
   before).

@@ -15,70 +15,56 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 The picture is the routed revised top (run `top-route-14`, drawn by `make
 image-top-final`). The global-route congestion of
 the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
-`top-route-17`).
+`top-route-19`).
 
 ## Status
 
 Figures name their run in [runs](runs/README.rst) and the run table
-(`runs/table.rst`). The top's signed figures still come from `top-route-14`
-(sign-off `top-signoff-10`, flow of commit c152732 with its later flow.mk
-change). The flow at HEAD (commit 1160825 and after) has been routed
-(`top-route-18`) but not yet taken through its ECO or signed off: see "Open"
-below.
+(`runs/table.rst`). The latest full top sign-off is `top-signoff-11`, on
+`top-route-18b` (the flow of commit e18f313, before stage `spine-top`).
+The flow at HEAD adds stage `spine-top` (commit 6ca9599); its route,
+`top-route-19`, is described under "Open".
 
-- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-9`),
+- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-10`,
+  on the partition that `top-route-17` rebuilt; figures as `die-signoff-9`),
   and with the release bars, `signoff run --release`: SIGNOFF PASS, 29
   checks (`die-release-1`, on the partition that a clean checkout of commit
   d8c67d2 built; its LEF and Liberty views are byte-identical to
   `die-signoff-9`'s; record `runs/release.rst`).
-- `dbc_top` is not signed off. `top-signoff-10` read SIGNOFF FAIL with 27
-  checks passing, on two items:
-  - slew: one pin, `bus_repeater372/A`, at 321.1 ps against 320 at SS;
-  - routing: 15 spacing faults on M4 and M6 between nets that the ECO
-    routed again and the partition clock trunk.
+- `dbc_top` is not signed off. `top-signoff-11` read SIGNOFF FAIL with 26
+  checks passing, on three:
+  - slew: three bus repeater inputs over 320 ps at SS, worst
+    `bus_repeater318/A` at 351.5 ps, on a spine half that the ECO had
+    swapped to a BUFx12f and routed again;
+  - routing: 20 M4 spacing faults against the partition clock trunk, 18 of
+    them on spine halves that the ECO routed again (the router read 0);
+  - levels: the partition's rewritten GDS had not yet been judged;
+    `die-signoff-10` then passed, and `signoff run --only
+    levels,power,ir` read levels pass and 146.94 mW.
   Setup, hold, clocks, drop, parasitics, port buffers, DRC and LVS pass:
-  setup +21.1 ps inside and +38.9 ps at the die outputs (SS), hold +5.1 ps
-  (FF), drop 1.256% on VDD and 1.306% on VSS (estimate).
-- Flat timing of the top with its four routed partitions fails in one of
-  sixteen sessions on `top-signoff-10`: func setup at the slow corner reads
-  -29.3 ps on `scan_in[6]` into two partitions' scan inputs.
+  setup +21.0 ps (SS), hold +5.1 ps (FF), drop 1.256% on VDD and 1.370% on
+  VSS (estimate).
+- Flat timing of the top with its four routed partitions passes in all
+  eight sessions on `top-signoff-11` (func setup at the slow corner +6.4
+  ps; the -29.3 ps on `scan_in[6]` of `top-signoff-10` is gone).
 
 ### Open
 
-- Commit d8c67d2 changed the top's flow at the cause of each of the three
-  misses above: the trunk's wide rule on M4, M6 and M7 only, at the LEF's
-  wide-metal spacing (0.072 um), from the clock tree stage; repeated
-  trunks for the partitions' ten scan inputs; and the bus drivers' nets
-  held without placement's buffers. A `make signoff` of that commit from
-  a clean checkout (`top-route-16`) routed the top with 2 M6 shorts and no
-  violation on the trunk, but its ECO read 28 bus repeater inputs over the
-  slew limit, up to 399.7 ps, all on held nets that it cannot mend. The run
-  was stopped in the ECO (record `runs/make_signoff.rst`). Commit 1160825
-  withdraws the bus hold; the flow at HEAD, with the trunk rule and the
-  scan-input trunks, reached global route (`top-route-17`: setup -13.1 ps
-  on the reset into `u_die_port3`, as before, hold +5.0 ps, overflow 0, 78
-  slew misses at the estimate). Its detailed route (`top-route-18`) took
-  4 h 18 min and ended with 7 M6 violations over the west column, none on
-  the trunk. The ECO's extraction read setup +21.0 ps, hold -2.1 ps and 24
-  slew misses. The run was stopped in the ECO's first round, for lack of
-  session time. The build folder keeps its detailed-route database, so
-  `make final-top` resumes at the ECO.
-- An ECO that made the spine halves' drivers BUFx24 and moved them toward
-  the spine's mouth left the bus worse (9 inputs over 320 ps, up to 376
-  ps, on `top-route-14`'s database), since the halves that it routes again
-  come back longer. It was not taken into the flow (probe in
-  `runs/top_route.rst`).
-- The bus's western halves are 160 um runs with no row on the way. Their
-  slew at SS is set by the wire: `top-signoff-10` read 121 to 321 ps at the
-  362 bus repeater inputs. No one layer explains the spread: 5 of the 14
-  highest ran 130 to 150 um on M2, whose resistance per um is more than
-  twice M4's, and so did one of six near the median (236 ps).
-  `top-route-16` put 24% more of the bus on M2 than `top-route-14`.
-  Routed again in an ECO with M2 and M3 kept to 5% of their capacity, the
-  worst three nets came back on the same layers (probe in
-  `runs/top_route.rst`), and the flow's extraction read up to 24 ps under
-  sign-off's on them, so the ECO's own slew check passes nets that sign-off
-  fails.
+- The bus's western halves: in `top-route-18`, 23 of the 24 bus repeater
+  inputs over 320 ps after detailed routing were on halves that
+  global-route repair had hung on a BUFx6f, BUFx8 or BUFx3 west of the
+  spine's mouth; the ECO's swaps and new routes left three over at
+  sign-off. Stage `spine-top` (commit 6ca9599) makes every half's driver
+  a BUFx16f before global routing and holds drivers and halves, so that
+  routing starts from them (record `runs/top_route.rst`). On
+  `top-signoff-10`'s parasitics, BUFx16f drivers alone would have kept
+  every input under the limit by 5.1 ps, a small margin. `top-route-19`,
+  the flow at HEAD, was routed in the build folder; see its record.
+- The ECO's routes come out closer to the partition clock trunk than
+  sign-off's spacing for the trunk's width, though the router reads 0
+  (`top-signoff-10`: 15 faults, `top-signoff-11`: 20). With the halves
+  held, the ECO routes far fewer nets again beside the trunk; the cause in
+  the router has not been found.
 - Detailed routing of the top takes 137 to 258 minutes, most of it on M6
   violations over the west column's register-file grid (`top-route-14`,
   `-16`, `-18`), so a clean `make signoff` needs most of a session.
@@ -112,18 +98,18 @@ below.
 | partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-7` | met |
 | partition outline | at most 12,200 um2 | 12,159 um2 (utilization 56.2%) | `die-signoff-7` | met |
 | partition power | estimate | 23.7 mW | `die-signoff-7` | estimate |
-| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-10` | met |
-| top static drop | at most 1.5% | 1.256% / 1.306% (estimate) | `top-signoff-10` | met |
-| drop of both levels added | at most 2% | 1.557% / 1.610% (estimate) | `make check-drop-sum` on `top-signoff-10`, `die-signoff-9` | met |
-| top setup, func, SS / TT / FF (internal) | at least 0 | +21.1 / +153.3 / +221.9 ps | `top-signoff-10` | met |
-| top setup at the die outputs, SS | at least 0 | +38.9 ps | `top-signoff-10` | met |
-| top hold, SS / TT / FF | at least 0 | +16.6 / +11.1 / +5.1 ps | `top-signoff-10` | met |
-| top setup, shift, SS | at least 0 | +1,434 ps | `top-signoff-10` | met |
-| top DRC, LVS | 0 | pass, pass | `top-signoff-10` | met |
-| top routing | 0 | 15 spacing faults against the trunk | `top-signoff-10` | open |
-| top slew | at most 320 ps | 1 pin, 321.1 ps | `top-signoff-10` | open |
-| top power | estimate | 146.9 mW | `top-signoff-10` | estimate |
-| flat timing, 16 sessions | at least 0 | func setup, slow: -29.3 ps; the rest pass | `make flat-timing` on `top-signoff-10` | open |
+| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-11` | met |
+| top static drop | at most 1.5% | 1.256% / 1.370% (estimate) | `top-signoff-11` | met |
+| drop of both levels added | at most 2% | 1.557% / 1.674% (estimate) | `make check-drop-sum` on `top-signoff-11`, `die-signoff-10` | met |
+| top setup, func, SS / TT / FF (internal) | at least 0 | +21.0 / +153.6 / +228.6 ps | `top-signoff-11` | met |
+| top setup at the die outputs, SS | at least 0 | +21.3 ps | `top-signoff-11` | met |
+| top hold, SS / TT / FF | at least 0 | +17.0 / +11.7 / +5.1 ps | `top-signoff-11` | met |
+| top setup, shift, SS | at least 0 | +1,457 ps | `top-signoff-11` | met |
+| top DRC, LVS | 0 | pass, pass | `top-signoff-11` | met |
+| top routing | 0 | 20 M4 spacing faults against the trunk | `top-signoff-11` | open |
+| top slew | at most 320 ps | 3 pins, worst 351.5 ps | `top-signoff-11` | open |
+| top power | estimate | 146.9 mW | `signoff run --only levels,power,ir` after `top-signoff-11` | estimate |
+| flat timing, 8 sessions | at least 0 | pass; func setup, slow: +6.4 ps | `make flat-timing` on `top-signoff-11` | met |
 
 The SRAM views are typical-only fakes derated by 10%, so every timing, power
 and drop figure that rests on them is an estimate.
