@@ -685,3 +685,69 @@ The ECO's own extraction left ``bus_repeater318/A`` at 351.6 ps on
 ``net4754``, a half that the first round had swapped to a BUFx12f and
 routed again (372.6 ps on its BUFx8 before). Sign-off of this database is
 ``top-signoff-11`` (record ``top_signoff``).
+
+``top-route-19``: detailed route and the ECO's extraction
+---------------------------------------------------------
+
+Detailed routing of ``top-route-19`` (commit 6ca9599, 8 threads, the
+first 70 minutes beside ``top-route-18b``'s ECO and ``top-signoff-11``)
+took 3 h 5 min (11,112 s) and ended with 0 violations after 64 iterations.
+
+The ECO's extraction of that database (``eco_rc.spef``, flow SDC, slow
+corner) read setup +10.2 ps (``top-route-18``: +21.0 ps), hold -1.9 ps and
+28 slew misses. Read by the probe of ``top-route-18`` above, every
+western half now has a BUFx16f driver, and the bus repeater inputs by the
+half's main layer were (ps):
+
+.. code-block:: text
+
+   layer  halves  mean  worst  over 320
+   M2        130   282    386        24
+   M4        114   231    301         0
+   M6         71   186    264         0
+   mixed      47   227    334         3
+
+   all: 27 over 320 ps, 47 over 300 ps (top-route-18 before its ECO: 24 and 33)
+   routed length of the halves: M2 23,444 um, M4 21,414 um, M6 12,277 um
+   (top-route-18: 19,688, 21,201 and 15,621 um)
+
+So with the driver settled, the layer decides: no half whose run lies on
+M4 or M6 passes 301 ps, while the halves on M2 spread up to 386 ps. The
+stronger drivers did what the probes promised on M4 (worst 301 ps, against
+336 ps on BUFx12f in ``top-route-18``), but the global route put 142
+halves on M2 where ``top-route-18``'s had 118 (the guides' layer at the
+middle of the western spine; on ``top-route-19`` it names the routed main
+layer of 313 of the 362 halves, and none disagrees between M2, M4 and M6).
+As in ``top-route-16``, holding the halves came with more of the bus on
+M2. The held halves cannot be mended by the ECO, whose first round left
+all 28 misses unmended ("a kept net driven by ... BUFx16f, left
+unmended"), added 28 hold buffers and routed 58 nets again.
+
+Stage ``spine-top`` makes the top worse at sign-off than the flow before
+it, whose ECO can at least swap and route the halves again, so it is
+withdrawn from the flow (the commit after this record). The run's
+detailed-route database is kept outside the repository for probes.
+
+Probe: the spine's M2 held back at global route
+-----------------------------------------------
+
+The layer of a half is settled at global route, so keeping the bus off M2
+in the western spine was tried there, in a scratch folder, on the build
+folder's ``balance-top`` database (the flow before ``spine-top``), with
+``set_global_routing_region_adjustment`` on M2 over the western spine
+(x = 72.0 to 215.4 um, y = 94.8 to 104.7 um) and the flow's reserve
+elsewhere. The halves by the guide's layer at the middle of the western
+spine ("none": the half goes round the partitions):
+
+.. code-block:: text
+
+   M2 held back      M2   M4   M6  none   worst setup after repair
+   0 (top-route-18) 118  138  105     0   -13.1 ps
+   40%               36  114   74   137   -19.9 ps
+   80%                4  105   54   197   -20.4 ps
+
+Held back on M2, the router sent the halves round the partitions rather
+than onto M4 and M6, whose share of the bus fell as well. The knob does
+not move the bus onto the low-resistance layers, and neither setting was
+routed further. What the spine's M4 and M6 can hold at the router's own
+capacity, and a way to give the halves those layers first, are open.
