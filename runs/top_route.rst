@@ -716,8 +716,9 @@ M4 or M6 passes 301 ps, while the halves on M2 spread up to 386 ps. The
 stronger drivers did what the probes promised on M4 (worst 301 ps, against
 336 ps on BUFx12f in ``top-route-18``), but the global route put 142
 halves on M2 where ``top-route-18``'s had 118 (the guides' layer at the
-middle of the western spine; on ``top-route-19`` it names the routed main
-layer of 313 of the 362 halves, and none disagrees between M2, M4 and M6).
+middle of the western spine; on ``top-route-19`` it matches the routed
+main layer of 313 of the 362 halves, differs on 2, and the other 47 run
+on mixed layers).
 As in ``top-route-16``, holding the halves came with more of the bus on
 M2. The held halves cannot be mended by the ECO, whose first round left
 all 28 misses unmended ("a kept net driven by ... BUFx16f, left
@@ -742,7 +743,7 @@ spine ("none": the half goes round the partitions):
 .. code-block:: text
 
    M2 held back      M2   M4   M6  none   worst setup after repair
-   0 (top-route-18) 118  138  105     0   -13.1 ps
+   0 (top-route-17) 118  138  105     0   -13.1 ps
    40%               36  114   74   137   -19.9 ps
    80%                4  105   54   197   -20.4 ps
 
