@@ -208,7 +208,7 @@ TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(T
   DBC_ROUTE_RESERVE="M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10"
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
-.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top repeat-top place-top cts-top balance-top spine-top groute-top droute-top
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top repeat-top place-top cts-top balance-top groute-top droute-top
 .PHONY: eco-top final-top image-top
 synth-top: abstract-die-port
 	@$(STAGE) $(TOP)/synth.key $(PLATFORM_KEY) $(TOP_VIEWS) $(TOP_RTL) $(TOP_SDC) \
@@ -266,17 +266,10 @@ balance-top: cts-top
 	@$(STAGE) $(TOP)/balance.key $(TOP)/cts.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/balance.tcl flow/scripts/partition_clock.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  $(RUN) $(TOP)/balance $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb $(OPENROAD) flow/scripts/balance.tcl
 
-# The drivers of the bus's western halves, sized up, moved to the spine's
-# mouth and held, before global routing
-spine-top: balance-top
-	@$(STAGE) $(TOP)/spine.key $(TOP)/balance.key $(SETUP) flow/scripts/spine_drivers.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
-	  $(RUN) $(TOP)/spine $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/balance.odb DBC_SPINE_REACH=12 \
-	  $(OPENROAD) flow/scripts/spine_drivers.tcl
-
-groute-top: spine-top
-	@$(STAGE) $(TOP)/groute.key $(TOP)/spine.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
+groute-top: balance-top
+	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl flow/scripts/spine_fill.tcl \
 	  flow/scripts/congestion_view.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
-	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/spine.odb DBC_SPINE_REPORT=1 \
+	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/balance.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
 	  $(OPENROAD) flow/scripts/groute.tcl
 	@cp $(TOP)/groute_congestion.png runs/images/dbc_top_groute_congestion.png
