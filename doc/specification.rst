@@ -687,16 +687,6 @@ pins. With the valids there are 362 of each. Neither half of a bus net has a
 cell in the spine. The driver is a BUFx12f because a BUFx6f at the mouth left
 the repeater's input at 343 ps of slew, against Liberty's 320 ps.
 
-Before global routing, stage ``spine-top`` makes the driver of every western
-half a ``BUFx16f`` of its own threshold flavour (the bus driver itself, or the
-buffer that placement put after it), moves one that stands more than 12 um west
-of the mouth toward it, and holds drivers and halves against repair. With no
-row along the spine, global-route repair could only hang a buffer on a half
-west of the mouth, ahead of the same 160 um of wire: in ``top-route-18`` it
-left 182 halves on a BUFx6f, BUFx8 or BUFx3, and 23 of the 24 bus repeater
-inputs over 320 ps after detailed routing were on those halves (record
-``top_route``).
-
 The eastern partitions' returns, enables, error injection and reset (52 nets)
 leave at the west end of their spine edge, run down the middle channel and
 west along the south channel, which also carries the APB and scan nets. A
