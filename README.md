@@ -15,15 +15,14 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 The picture is the routed revised top (run `top-route-14`, drawn by `make
 image-top-final`). The global-route congestion of
 the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
-`top-route-19`).
+`top-route-17`).
 
 ## Status
 
 Figures name their run in [runs](runs/README.rst) and the run table
 (`runs/table.rst`). The latest full top sign-off is `top-signoff-11`, on
-`top-route-18b` (the flow of commit e18f313, before stage `spine-top`).
-The flow at HEAD adds stage `spine-top` (commit 6ca9599); its route,
-`top-route-19`, is described under "Open".
+`top-route-18b`, which the flow at HEAD builds (its flow is that of commit
+e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
 
 - `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-10`,
   on the partition that `top-route-17` rebuilt; figures as `die-signoff-9`),
@@ -50,24 +49,28 @@ The flow at HEAD adds stage `spine-top` (commit 6ca9599); its route,
 
 ### Open
 
-- The bus's western halves: in `top-route-18`, 23 of the 24 bus repeater
-  inputs over 320 ps after detailed routing were on halves that
-  global-route repair had hung on a BUFx6f, BUFx8 or BUFx3 west of the
-  spine's mouth; the ECO's swaps and new routes left three over at
-  sign-off. Stage `spine-top` (commit 6ca9599) makes every half's driver
-  a BUFx16f before global routing and holds drivers and halves, so that
-  routing starts from them (record `runs/top_route.rst`). On
-  `top-signoff-10`'s parasitics, BUFx16f drivers alone would have kept
-  every input under the limit by 5.1 ps, a small margin. `top-route-19`,
-  the flow at HEAD, was routed in the build folder; see its record.
+- The bus's western halves (about 190 um of wire from the spine's mouth to
+  a repeater in the middle channel, with no row on the way) fail slew at
+  SS. `top-route-18b` left three bus repeater inputs over 320 ps, worst
+  351.5 ps. `top-route-19` tried stage `spine-top`: every half's driver a
+  BUFx16f, held against repair from before global routing. Its ECO's
+  extraction then read the inputs by the half's main layer: M6 at most
+  264 ps, M4 at most 301 ps, M2 up to 386 ps with 24 of its 130 halves over
+  320 ps, which the ECO cannot mend on held halves; the stage was
+  withdrawn. The layer of a half is settled at global route, and holding
+  M2 back over the spine there sent the bus round the partitions instead
+  of onto M4 and M6 (records in `runs/top_route.rst`). A way to keep the
+  halves off M2, or to break their run, is open.
 - The ECO's routes come out closer to the partition clock trunk than
-  sign-off's spacing for the trunk's width, though the router reads 0
-  (`top-signoff-10`: 15 faults, `top-signoff-11`: 20). With the halves
-  held, the ECO routes far fewer nets again beside the trunk; the cause in
-  the router has not been found.
+  sign-off's spacing for the trunk's width (the technology LEF's M4
+  spacing table asks 0.072 um beside a wire 0.025 um wide or more), though
+  the router reads 0 (`top-signoff-10`: 15 faults, `top-signoff-11`: 20,
+  nearly all on spine halves that the ECO routed again). The first
+  detailed route keeps clear of the trunk. The cause in the ECO's routing
+  has not been found.
 - Detailed routing of the top takes 137 to 258 minutes, most of it on M6
   violations over the west column's register-file grid (`top-route-14`,
-  `-16`, `-18`), so a clean `make signoff` needs most of a session.
+  `-16`, `-18`; `top-route-19` took 185 minutes), so a clean `make signoff` needs most of a session.
 - `make signoff` from a clean checkout has not passed on the revised top, so
   release 1.0 is not made and `v1.0` is not tagged. `signoff run --release`
   has not been run on the top.
