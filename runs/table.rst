@@ -648,11 +648,21 @@ with the macros and, at the top, the partitions' outlines.
      - die_port_signoff; the partition rebuilt in top-route-17 (GDS rewritten) judged again: 28 checks pass, figures as die-signoff-9
    * - top-route-19
      - top
-     - global route
+     - GDS
      - 
-     - -0.0156
-     - -0.0156
+     - +0.0101
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - top_route; stage spine-top (commit 6ca9599): 362 western halves on BUFx16f drivers, held; global route -15.6 ps on the reset into u_die_port3, overflow 0; detailed route 3 h 5 min, 0 violations; ECO extraction 28 slew misses (27 held halves, unmended), 58 + 2 nets routed again; stage withdrawn after it
+   * - top-signoff-12
+     - top
+     - sign-off, FAIL
+     - +0.0101
+     - 
      - 0
      - 
+     - pass
      - die 79,163
-     - top_route; stage spine-top (commit 6ca9599): 362 western halves on BUFx16f drivers, held; reset into u_die_port3 as before; hold +5.0 ps; 76 slew misses at the estimate; detailed route started
+     - top_signoff; top-route-19, not recorded: slew 27 pins at SS (bus_repeater371/A 385.6 ps), drop VSS 1.538% at part_clk_root, routing 2 M4 spacing faults against the trunk (spine_delta[46]), record (power against the 52.1 mW that top-signoff-11 wrote)

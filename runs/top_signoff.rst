@@ -353,3 +353,39 @@ The project's checks on this build:
   trunks of commit d8c67d2 mend the miss.
 * ``make check-drop-sum``: PASS, VDD 1.5569% and VSS 1.6736% over the two
   levels (at most 2%), from ``die-signoff-10`` and this run.
+
+``top-signoff-12``: ``top-route-19``
+------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --out
+build/signoff-only/top-route-19`` (not recorded) on ``top-route-19``,
+the route with stage ``spine-top``: SIGNOFF FAIL, 26 checks passing:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 27 pins over; worst bus_repeater371/A 0.3856 ns (at most 0.32), bus_repeater269/A 0.38 ns (at most 0.32)
+         fail slew/func/TT: 23 pins over; worst bus_repeater371/A 0.3806 ns (at most 0.32), ...
+         fail slew/func/FF: 23 pins over; worst bus_repeater371/A 0.3791 ns (at most 0.32), ...
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 1.538 % (at most 1.5), 10.8 mV at part_clk_root (69.444, 95.58)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 2 ... part_clk_trunk and spine_delta[46] at 84.635 95.376 um, ...
+   FAIL  record       17 of 18 items passed
+         fail power_mw: 146.96, recorded as 52.133 (within 1.04)
+
+* slew: the held halves that the ECO left unmended, as its extraction had
+  read (record ``top_route``).
+* ir: the 362 BUFx16f drivers stand at the spine's mouth, beside the
+  partition clock root, where the VSS drop rose from 1.370% to 1.538%.
+* routing: with the halves held, the ECO routed 60 nets again (hold
+  buffers, one channel repeater), against 114 in ``top-route-18b``, and
+  the faults against the trunk fell from 20 to 2, both on a held half
+  that the ECO did not route again.
+* record: ``top-signoff-11`` had written the top's power without the
+  partitions (its ``levels`` check failed), so this run's 146.96 mW
+  differed from the recorded figure. ``top-signoff-13`` records the
+  figure again on the flow's build.
+* setup +10.1 ps and hold +5.1 ps pass, as do DRC and LVS.
+
+Stage ``spine-top`` was withdrawn (record ``top_route``).
