@@ -377,7 +377,8 @@ the route with stage ``spine-top``: SIGNOFF FAIL, 26 checks passing:
 * slew: the held halves that the ECO left unmended, as its extraction had
   read (record ``top_route``).
 * ir: the 362 BUFx16f drivers stand at the spine's mouth, beside the
-  partition clock root, where the VSS drop rose from 1.370% to 1.538%.
+  partition clock root, where the drop rose from 1.256% to 1.44% on VDD
+  and from 1.370% to 1.538% on VSS.
 * routing: with the halves held, the ECO routed 60 nets again (hold
   buffers, one channel repeater), against 114 in ``top-route-18b``, and
   the faults against the trunk fell from 20 to 2, both on a held half
@@ -386,6 +387,6 @@ the route with stage ``spine-top``: SIGNOFF FAIL, 26 checks passing:
   partitions (its ``levels`` check failed), so this run's 146.96 mW
   differed from the recorded figure. ``top-signoff-13`` records the
   figure again on the flow's build.
-* setup +10.1 ps and hold +5.1 ps pass, as do DRC and LVS.
+* setup +10.2 ps (SS) and hold +5.1 ps (FF) pass, as do DRC and LVS.
 
 Stage ``spine-top`` was withdrawn (record ``top_route``).
