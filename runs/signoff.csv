@@ -25,7 +25,7 @@ dbc_top,exceptions,10
 dbc_top,hold_slack_ns,0.005084
 dbc_top,max_delays_ns,12.943
 dbc_top,period_ns,0.943
-dbc_top,power_mw,52.1327
+dbc_top,power_mw,146.942
 dbc_top,setup_slack_ns,0.021004
 dbc_top,synth_cells,9978
 dbc_top,timed_endpoints,16094

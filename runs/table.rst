@@ -666,3 +666,13 @@ with the macros and, at the top, the partitions' outlines.
      - pass
      - die 79,163
      - top_signoff; top-route-19, not recorded: slew 27 pins at SS (bus_repeater371/A 385.6 ps), drop VSS 1.538% at part_clk_root, routing 2 M4 spacing faults against the trunk (spine_delta[46]), record (power against the 52.1 mW that top-signoff-11 wrote)
+   * - top-signoff-13
+     - top
+     - sign-off, FAIL
+     - +0.0210
+     - 
+     - 0
+     - 
+     - pass
+     - die 79,163
+     - top_signoff; top-route-18b again (build folder restored to the flow at HEAD), recorded: 27 checks pass; slew 3 pins (bus_repeater318/A 351.5 ps) and 20 M4 spacing faults against the trunk, as top-signoff-11; levels pass; power 146.94 mW

@@ -390,3 +390,20 @@ the route with stage ``spine-top``: SIGNOFF FAIL, 26 checks passing:
 * setup +10.2 ps (SS) and hold +5.1 ps (FF) pass, as do DRC and LVS.
 
 Stage ``spine-top`` was withdrawn (record ``top_route``).
+
+``top-signoff-13``: ``top-route-18b`` again, recorded
+-----------------------------------------------------
+
+The build folder was put back to the flow at HEAD (``top-route-18``'s
+global and detailed route, ``top-route-18b``'s ECO and final databases,
+kept outside the repository; ``make final-top`` then found every stage up
+to date), and ``signoff run signoff/dbc_top.toml -j 14 --record`` ran on
+it: SIGNOFF FAIL, 27 checks passing, failing on electrical (the same
+three slew pins, worst ``bus_repeater318/A`` at 351.5 ps) and routing (the
+same 20 M4 spacing faults against the trunk). ``levels`` passed with
+``die-signoff-10``, and the run wrote 146.94 mW to ``runs/signoff.csv``
+in place of ``top-signoff-11``'s 52.1 mW. Its other figures equal
+``top-signoff-11``'s (setup +21.0 ps, hold +5.1 ps), but for the drop on
+VSS, 1.3716% with the partitions' power counted (1.3697% in
+``top-signoff-11``); VDD 1.2563%. ``make check-drop-sum`` on this run and ``die-signoff-10``:
+PASS, VDD 1.5569% and VSS 1.6755% over the two levels (at most 2%).

@@ -20,8 +20,8 @@ the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
 ## Status
 
 Figures name their run in [runs](runs/README.rst) and the run table
-(`runs/table.rst`). The latest full top sign-off is `top-signoff-11`, on
-`top-route-18b`, which the flow at HEAD builds (its flow is that of commit
+(`runs/table.rst`). The latest full top sign-off is `top-signoff-13`
+(recorded; figures as `top-signoff-11`, with the partitions' power counted), on `top-route-18b`, which the flow at HEAD builds (its flow is that of commit
 e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
 
 - `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-10`,
@@ -30,18 +30,17 @@ e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
   checks (`die-release-1`, on the partition that a clean checkout of commit
   d8c67d2 built; its LEF and Liberty views are byte-identical to
   `die-signoff-9`'s; record `runs/release.rst`).
-- `dbc_top` is not signed off. `top-signoff-11` read SIGNOFF FAIL with 26
-  checks passing, on three:
+- `dbc_top` is not signed off. `top-signoff-13` read SIGNOFF FAIL with 27
+  checks passing, on two (`top-signoff-11`, on the same databases, also
+  failed `levels`, since `die-signoff-10` had not yet judged the
+  partition's rewritten GDS):
   - slew: three bus repeater inputs over 320 ps at SS, worst
     `bus_repeater318/A` at 351.5 ps, on a spine half that the ECO had
     swapped to a BUFx12f and routed again;
   - routing: 20 M4 spacing faults against the partition clock trunk, 18 of
     them on spine halves that the ECO routed again (the router read 0);
-  - levels: the partition's rewritten GDS had not yet been judged;
-    `die-signoff-10` then passed, and `signoff run --only
-    levels,power,ir` read levels pass and 146.94 mW.
   Setup, hold, clocks, drop, parasitics, port buffers, DRC and LVS pass:
-  setup +21.0 ps (SS), hold +5.1 ps (FF), drop 1.256% on VDD and 1.370% on
+  setup +21.0 ps (SS), hold +5.1 ps (FF), drop 1.256% on VDD and 1.372% on
   VSS (estimate).
 - Flat timing of the top with its four routed partitions passes in all
   eight sessions on `top-signoff-11` (func setup at the slow corner +6.4
@@ -101,17 +100,17 @@ e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
 | partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-7` | met |
 | partition outline | at most 12,200 um2 | 12,159 um2 (utilization 56.2%) | `die-signoff-7` | met |
 | partition power | estimate | 23.7 mW | `die-signoff-7` | estimate |
-| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-11` | met |
-| top static drop | at most 1.5% | 1.256% / 1.370% (estimate) | `top-signoff-11` | met |
-| drop of both levels added | at most 2% | 1.557% / 1.674% (estimate) | `make check-drop-sum` on `top-signoff-11`, `die-signoff-10` | met |
-| top setup, func, SS / TT / FF (internal) | at least 0 | +21.0 / +153.6 / +228.6 ps | `top-signoff-11` | met |
-| top setup at the die outputs, SS | at least 0 | +21.3 ps | `top-signoff-11` | met |
-| top hold, SS / TT / FF | at least 0 | +17.0 / +11.7 / +5.1 ps | `top-signoff-11` | met |
-| top setup, shift, SS | at least 0 | +1,457 ps | `top-signoff-11` | met |
-| top DRC, LVS | 0 | pass, pass | `top-signoff-11` | met |
-| top routing | 0 | 20 M4 spacing faults against the trunk | `top-signoff-11` | open |
-| top slew | at most 320 ps | 3 pins, worst 351.5 ps | `top-signoff-11` | open |
-| top power | estimate | 146.9 mW | `signoff run --only levels,power,ir` after `top-signoff-11` | estimate |
+| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-13` | met |
+| top static drop | at most 1.5% | 1.256% / 1.372% (estimate) | `top-signoff-13` | met |
+| drop of both levels added | at most 2% | 1.557% / 1.676% (estimate) | `make check-drop-sum` on `top-signoff-13`, `die-signoff-10` | met |
+| top setup, func, SS / TT / FF (internal) | at least 0 | +21.0 / +153.6 / +228.6 ps | `top-signoff-13` | met |
+| top setup at the die outputs, SS | at least 0 | +21.3 ps | `top-signoff-13` | met |
+| top hold, SS / TT / FF | at least 0 | +17.0 / +11.7 / +5.1 ps | `top-signoff-13` | met |
+| top setup, shift, SS | at least 0 | +1,457 ps | `top-signoff-13` | met |
+| top DRC, LVS | 0 | pass, pass | `top-signoff-13` | met |
+| top routing | 0 | 20 M4 spacing faults against the trunk | `top-signoff-13` | open |
+| top slew | at most 320 ps | 3 pins, worst 351.5 ps | `top-signoff-13` | open |
+| top power | estimate | 146.9 mW | `top-signoff-13` | estimate |
 | flat timing, 8 sessions | at least 0 | pass; func setup, slow: +6.4 ps | `make flat-timing` on `top-signoff-11` | met |
 
 The SRAM views are typical-only fakes derated by 10%, so every timing, power
