@@ -472,14 +472,56 @@ if {$level == "dbc_die_port"} {
   }
   check "no strap or route on M1 to M7 in the keep-out" [expr {$shapes_inside == 0}] "$shapes_inside shapes"
 
-  # Spine, from the west column to the east strip: no rows
+  # Spine, from the west column to the east strip: no rows, except in the
+  # repeater island halfway along the western partitions, at most 16.2 um
+  # long and 2 um clear of each partition edge; the island holds only
+  # buffers (its repeaters and any that timing repair adds), taps and fill
+  set spine_y0 [$south_west yMax]
+  set spine_y1 [$north_west yMin]
+  set island_cx [expr {([$north_west xMin] + [$north_west xMax]) / 2}]
+  # The island starts on the site grid (0.054 um) just west of its place
+  set island_x0 [expr {$island_cx - round(8.154 * $dbu)}]
+  set island_x1 [expr {$island_cx + round(8.154 * $dbu)}]
+  set island_y0 [expr {$spine_y0 + 2 * $dbu}]
+  set island_y1 [expr {$spine_y1 - 2 * $dbu}]
   set spine_rows 0
+  set stray_rows 0
   foreach row [$block getRows] {
-    if {[overlaps [$row getBBox] [$north_west xMin] [$south_west yMax] [$north_east xMax] [$north_west yMin]]} {
-      incr spine_rows
+    set box [$row getBBox]
+    if {![overlaps $box [$north_west xMin] $spine_y0 [$north_east xMax] $spine_y1]} {
+      continue
+    }
+    incr spine_rows
+    if {[$box xMin] < $island_x0 || [$box xMax] > $island_x1 || [$box yMin] < $island_y0 || [$box yMax] > $island_y1} {
+      incr stray_rows
     }
   }
-  check "no rows in the spine" [expr {$spine_rows == 0}] "$spine_rows rows"
+  check "rows in the spine only in the repeater island" [expr {$stray_rows == 0}] \
+    "$spine_rows rows in the spine, $stray_rows outside the island"
+  set island_repeaters 0
+  set stray_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set in_island [expr {[$box xMin] >= $island_x0 && [$box xMax] <= $island_x1 && [$box yMin] >= $island_y0 && [$box yMax] <= $island_y1}]
+    if {[string match bus_island* $name]} {
+      if {$in_island} {
+        incr island_repeaters
+      } else {
+        lappend stray_cells $name
+      }
+    } elseif {[overlaps $box [$north_west xMin] $spine_y0 [$north_east xMax] $spine_y1]} {
+      set master [[$inst getMaster] getName]
+      if {!$in_island || ![regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} $master]} {
+        lappend stray_cells $name
+      }
+    }
+  }
+  check "spine cells only buffers or taps or fill in the island" [expr {[llength $stray_cells] == 0}] \
+    "$island_repeaters island repeaters, [llength $stray_cells] other cells [lrange $stray_cells 0 2]"
 
   # Pins by edge
   check_side {cp_* disp_* clk rst_n} west

@@ -52,7 +52,7 @@ add_pdn_connect -grid regfiles -layers {M7 M8}
 # The spine stays clear of straps on the layers of the bus. Obstructions
 # keep pdngen out, and are removed once the grid is built: M6 over the
 # whole strip between the northern and southern partitions, and M5 beside
-# the partitions. In the crossing with the middle channel the M5 straps
+# the partitions, except over the repeater island. In the crossing with the middle channel the M5 straps
 # run on, since they join that channel's halves and cross the bus.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -61,11 +61,27 @@ set north_east [[$block findInst u_die_port1] getBBox]
 set south_west [[$block findInst u_die_port2] getBBox]
 set spine_low [$south_west yMax]
 set spine_high [$north_west yMin]
-set spine_obstructions [list [odb::dbObstruction_create $block [$tech findLayer M6] \
-  [$north_west xMin] $spine_low [$north_east xMax] $spine_high]]
-foreach partition [list $north_west $north_east] {
-  lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer M5] \
-    [$partition xMin] $spine_low [$partition xMax] $spine_high]
+# The repeater island's rows take the core grid's M5 and M6 straps: the
+# obstructions stop at its ends.
+set island_x0 {}
+set island_x1 {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high && [$box xMin] >= [$north_west xMin] && [$box xMax] <= [$north_west xMax]} {
+    set island_x0 [expr {$island_x0 == {} ? [$box xMin] : min($island_x0, [$box xMin])}]
+    set island_x1 [expr {$island_x1 == {} ? [$box xMax] : max($island_x1, [$box xMax])}]
+  }
+}
+if {$island_x0 == {}} {
+  error "pdn: no repeater island in the spine"
+}
+set spine_obstructions {}
+foreach {layer x0 x1} [list \
+  M6 [$north_west xMin] $island_x0 M6 $island_x1 [$north_east xMax] \
+  M5 [$north_west xMin] $island_x0 M5 $island_x1 [$north_west xMax] \
+  M5 [$north_east xMin] [$north_east xMax]] {
+  lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    $x0 $spine_low $x1 $spine_high]
 }
 
 pdngen

@@ -1,0 +1,55 @@
+# Global route of the top: the shared stage, then hold buffers on scan
+# inputs that it left under the hold margin.
+#
+# The shared stage's hold repair stopped at -34.9 ps on a scan input in the
+# fan-out (u_fanout.spine_delta[286]/SI), fed from a register whose QN has
+# 264 ps of setup slack: the clock net to the capturing register's leaf
+# buffer ran round the east stack of ingest FIFO macros, 43 ps of wire at
+# the fast corner. The repair reported no move for it, with and without
+# -allow_setup_violations (top-route-20). A scan input has the shift
+# cycle's setup margin, over 1 ns at SS, so a hold buffer on its own branch
+# costs no path anything: each pass puts one HB4xp67 before every scan
+# input still under the margin, up to four in a row.
+source flow/scripts/groute.tcl
+
+read_constraints $::env(DBC_SDC)
+estimate_parasitics -global_routing
+set hold_margin [expr {$::env(DBC_HOLD_MARGIN) * 1e-12}]
+set scan_hold_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set short {}
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack != "INF" && $slack < $hold_margin} {
+      lappend short [get_full_name $pin]
+    }
+  }
+  if {$short == {}} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name scan_hold
+    incr scan_hold_buffers
+  }
+  detailed_placement
+  estimate_parasitics -global_routing
+}
+puts "\n=== global route, scan-input hold buffers ==="
+puts "groute_top: $scan_hold_buffers hold buffers on scan inputs in $pass passes"
+if {$scan_hold_buffers > 0} {
+  global_route -start_incremental
+  detailed_placement -max_displacement {1500 300}
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_hold.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  write_guides [file rootname $::env(DBC_OUTPUT)].guide
+  write_db $::env(DBC_OUTPUT)
+  report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/groute_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/groute_hold.txt
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
