@@ -117,8 +117,10 @@ First review
      - The spine carried about 410 nets in 10 um. After the 25% global-route
        reserve and the rails, about 338 tracks were left, so it overflowed.
      - Only the bus and the eastern valids and credits use the spine (364
-       nets), with no rows in it. Eastern returns, enables, clock and reset run
-       down the middle channel and along the south channel.
+       nets), with no rows in it save the repeater island (16.2 um of the
+       western spine's 143 um, added for R13). Eastern returns, enables,
+       clock and reset run down the middle channel and along the south
+       channel.
      - first global route of the top: overflow and spine congestion picture
        in the run records
 
@@ -218,12 +220,16 @@ was reviewed in turn. Its findings continue the first table's numbering.
        BUFx12f driver per bit at the spine's mouth, and the scan outputs,
        the APB read side, ``scan_en`` and ``test_mode`` get port buffers at
        the east edge and repeaters every 80 um, fixed before repair and
-       routing.
+       routing. The bus bits' western halves, 160 um with no row on the
+       way, stayed over the limit when global routing put them on M2
+       (``top-route-14`` to ``top-route-19``), so a repeater island halfway
+       along the western spine cuts each into two runs of about 80 um.
      - slew at sign-off of ``top-route-13`` in both modes at SS, TT and FF
        (``top-signoff-8``: two pins over, on ``test_mode`` and one bus bit,
        traced in the top sign-off record) and of ``top-route-14``
-       (``top-signoff-10``: one bus bit at 321.1 ps, open); the probe table
-       in the power-grid record
+       (``top-signoff-10``: one bus bit at 321.1 ps, open) and of the flow
+       with the island (``top-route-20``); the probe table in the power-grid
+       record
    * - R14
      - minor
      - The revision gave 58,000 placed cells, which is the four partitions

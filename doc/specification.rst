@@ -671,7 +671,8 @@ the partition's width, so they fill a few of the north channel's rows within
 3 um of their pins.
 
 The spine carries only the 360-bit bus and the eastern partitions' valids and
-credits, 364 nets. It has no rows. Its 9.96 um hold 621 tracks on M2, M4 and
+credits, 364 nets. It has no rows, except in the repeater island described
+below. Its 9.96 um hold 621 tracks on M2, M4 and
 M6, or 465 after the platform's 25% global-route reserve, so the bus fills it
 to 78%. The top keeps that reserve on M2, for pin access, and holds back only
 10% on M3 to M7, because with a quarter held back the router sent part of the
@@ -683,9 +684,28 @@ single driver serves. A ``BUFx12f_ASAP7_75t_L`` for each bit
 stacks and the spine, and drives the western partitions' pins and about
 160 um of wire along the spine to a repeater. The repeater (``bus_repeater*``),
 fixed in the middle channel beside the spine, drives the eastern partitions'
-pins. With the valids there are 362 of each. Neither half of a bus net has a
-cell in the spine. The driver is a BUFx12f because a BUFx6f at the mouth left
-the repeater's input at 343 ps of slew, against Liberty's 320 ps.
+pins. With the valids there are 362 of each. The driver is a BUFx12f
+because a BUFx6f at the mouth left the repeater's input at 343 ps of slew,
+against Liberty's 320 ps.
+
+The western half of each bit is cut once more, halfway, in the repeater
+island. Without it, the 160 um half ran with no row on the way, and its slew
+at the repeater input followed the layer that global routing gave it: with a
+BUFx16f driver, up to 264 ps on M6, 301 ps on M4 and 386 ps on M2, where 24 of
+130 halves passed 320 ps (record ``top_route``, ``top-route-19``). The spine's
+M4 and M6 have 362 tracks for 362 halves, so the router cannot keep them all
+off M2, and holding M2 back sent the bus round the partitions. The island is
+16.2 um long, centred on the western partitions (x 135.6 to 151.8 um), with
+19 rows in the middle of the spine's height; 2.16 um stay clear along each
+partition edge, where the partitions' spine pins are reached. It holds one
+``BUFx4f_ASAP7_75t_L`` (``bus_island*``) for each of the 360 bits that go
+east of it, which takes the bit's repeater and the western partition pins
+east of the island's centre, while the driver keeps those west of it. Every
+run is then about 80 um. The western partitions' own valids end at the west
+end of their edge and need none. The island's rows take buffers only, and the
+core grid's rails and M5 and M6 straps; elsewhere the spine keeps no rows and
+no straps below M7. At global route (``top-route-20``) the slowest repeater
+input read 237 ps and the slowest island input 146 ps, on the estimate.
 
 The eastern partitions' returns, enables, error injection and reset (52 nets)
 leave at the west end of their spine edge, run down the middle channel and
@@ -731,7 +751,8 @@ power pins. The top's grid has these parts, from the bottom up:
 
 * M1 and M2 rails, and M5 (0.12 um on 5.4 um) and M6 straps (0.288 um on
   5.4 um) where the top has rows. The spine is left to the bus, except that
-  the M5 straps cross it where it meets the middle channel. Over the channels
+  the M5 straps cross it where it meets the middle channel and both cross the
+  repeater island. Over the channels
   the M5 and M7 straps keep this pitch, because the channels' tracks carry the
   bus and the returns.
 * M7 straps, 0.544 um on 10.8 um, over the whole top and tied to the

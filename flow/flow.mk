@@ -281,13 +281,13 @@ droute-top: groute-top
 	  $(RUN) $(TOP)/droute $(TOP_ENV) DBC_INPUT=$(TOP)/groute.odb $(OPENROAD) flow/scripts/droute_top.tcl
 
 eco-top: droute-top
-	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco1 $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
-	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl && \
+	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl && \
 	  $(RUN) $(TOP)/eco1_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/eco1.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/eco1.odb DBC_SPEF=$(TOP)/eco1_rc.spef \
-	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco.tcl'
+	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl'
 
 final-top: eco-top
 	@$(STAGE) $(TOP)/final.key $(TOP)/eco.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl \

@@ -752,3 +752,60 @@ than onto M4 and M6, whose share of the bus fell as well. The knob does
 not move the bus onto the low-resistance layers, and neither setting was
 routed further. What the spine's M4 and M6 can hold at the router's own
 capacity, and a way to give the halves those layers first, are open.
+
+top-route-20: the repeater island
+---------------------------------
+
+Flow of the commit that adds the island (stage ``floorplan-top`` onward, the
+partition unchanged), run in the build folder with ``make groute-top`` and
+then ``make droute-top``.
+
+The cause, from ``top-route-14`` to ``top-route-19``: each bus bit's western
+half runs about 160 um from its driver at the spine's mouth to its repeater
+in the middle channel, with no row on the way, and its slew at the repeater
+input follows the layer that global routing gives it (M6 up to 264 ps, M4 up
+to 301 ps, M2 up to 386 ps with BUFx16f drivers). The spine's M4 and M6 have
+362 tracks for 362 halves, so some halves always land on M2. Stronger drivers
+and holding the halves did not change that; holding M2 back sent the bus
+round the partitions.
+
+The fix cuts the run. ``floorplan-top`` keeps rows in a 16.2 um island halfway
+along the western spine (x 135.6 to 151.8 um, 19 rows, 2.16 um clear of each
+partition edge) and fixes there one BUFx4f for each of the 360 bits that go
+east of it; the island repeater takes the bit's middle-channel repeater and
+the partition pins east of the island's centre. ``pdn-top`` lets the core
+grid's M5 and M6 straps into the island. The floorplan check allows rows and
+buffers in the island only, and its self-test puts a row and a buffer in the
+eastern spine, which the check fails.
+
+Global route (the flow's estimate, ``groute.log`` and a probe on
+``groute.odb``):
+
+.. code-block:: text
+
+                                   top-route-17   top-route-20
+   setup after repair (func)       -13.1 ps       +6.4 ps
+   hold after repair               +5.0 ps        +5.0 ps
+   slew misses at the estimate     78             1 (wire3966/A, 323.6 ps)
+   slowest bus repeater input      -              237.4 ps
+   slowest island repeater input   -              146.0 ps
+   slowest western partition pin   -              145.8 ps
+   western spine fill at x 143.7   -              373 nets, 80%, overflow 0
+
+The first global route of the island left one hold miss that the shared
+repair did not move: ``u_fanout.spine_delta[286]/SI`` at -34.9 ps. The
+capturing register's clock leaf buffer was fed through a net
+(``clknet_5_27__leaf_clk_regs``) whose guides ran round the east stack of
+ingest FIFO macros, 32.9 um outside its pins' box and 43 ps of wire at the
+fast corner, while the launching register's QN had 264 ps of setup slack.
+A probe of ``repair_timing -hold -allow_setup_violations`` mended it on a
+fresh read of the database but made no move in the stage's own session, so
+the top's global route (``groute_top.tcl``) and ECO (``eco_top.tcl``) put a
+hold buffer (HB4xp67) in front of each scan input still under the margin; a
+scan input has the shift cycle's margin of over 1 ns. One buffer mended it.
+No other clock net of the top runs more than 8.6 um outside its pins' box
+on this route, as on ``top-route-18``'s, apart from ``pclk`` (121.9 um on
+both).
+
+The top's detailed route now runs on 14 threads (``droute_top.tcl``), since
+it runs alone and takes two to four hours on eight.

@@ -1,0 +1,42 @@
+# Timing ECO of the top: the shared ECO, with hold buffers on scan inputs
+# ahead of its hold repair.
+#
+# At global route the shared hold repair made no move for a scan input in
+# the fan-out 34.9 ps short of hold, whose clock arrived late through a
+# leaf net that ran round the ingest FIFO macros (see groute_top.tcl). A
+# scan input has the shift cycle's setup margin, over 1 ns at SS, so a hold
+# buffer on its own branch costs no path anything. Before each hold repair,
+# every scan input still under the ECO's hold margin gets one HB4xp67 in
+# front of it, up to four in a row. The ECO places the new cells and routes
+# their nets with the rest of its changes.
+proc eco_scan_hold_buffers { } {
+  set hold_margin [expr {$::env(DBC_ECO_HOLD_MARGIN) * 1e-12}]
+  set buffers 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set short {}
+    foreach pin [get_pins -hierarchical */SI] {
+      set slack [get_property $pin slack_min]
+      if {$slack != "INF" && $slack < $hold_margin} {
+        lappend short [get_full_name $pin]
+      }
+    }
+    if {$short == {}} {
+      break
+    }
+    foreach pin $short {
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name scan_hold
+      incr buffers
+    }
+  }
+  puts "eco_top: $buffers hold buffers on scan inputs"
+}
+
+rename repair_timing eco_top_repair_timing
+proc repair_timing { args } {
+  if {[lsearch -exact $args -hold] >= 0} {
+    eco_scan_hold_buffers
+  }
+  eco_top_repair_timing {*}$args
+}
+
+source flow/scripts/eco.tcl
