@@ -1,5 +1,5 @@
 # Timing ECO of the top: the shared ECO, with hold buffers on scan inputs
-# ahead of its hold repair.
+# ahead of its hold repair, and its detailed route on 14 threads.
 #
 # At global route the shared hold repair made no move for a scan input in
 # the fan-out 34.9 ps short of hold, whose clock arrived late through a
@@ -37,6 +37,14 @@ proc repair_timing { args } {
     eco_scan_hold_buffers
   }
   eco_top_repair_timing {*}$args
+}
+
+# The ECO's detailed route runs alone, like the top's first one, on 14
+# threads (see droute_top.tcl); the shared script sets eight.
+rename detailed_route eco_top_detailed_route
+proc detailed_route { args } {
+  set_thread_count 14
+  eco_top_detailed_route {*}$args
 }
 
 source flow/scripts/eco.tcl
