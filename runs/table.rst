@@ -676,3 +676,13 @@ with the macros and, at the top, the partitions' outlines.
      - pass
      - die 79,163
      - top_signoff; top-route-18b again (build folder restored to the flow at HEAD), recorded: 27 checks pass; slew 3 pins (bus_repeater318/A 351.5 ps) and 20 M4 spacing faults against the trunk, as top-signoff-11; levels pass; power 146.94 mW
+   * - top-route-20
+     - top
+     - ECO, second round
+     - 
+     - +0.0137
+     - 0
+     - 0
+     - 51
+     - die 79,163
+     - top_route; repeater island (commit cce266d and later): global route +6.4 ps, hold +5.0 ps after one scan-input hold buffer, 1 slew miss at the estimate; detailed route 145 min on 14 threads, 8 M6 violations over the west FIFO stack; ECO first round (hold -1.8 ps, 2 slew misses, none on the bus; 36 cells, 76 nets routed again) ended its detailed route at 51 violations after 108 min; second round (setup +13.7 ps, hold +4.8 ps, 0 slew misses) still running at landing; slowest bus repeater input 267.6 ps on the flow's extraction; not signed off

@@ -809,3 +809,38 @@ both).
 
 The top's detailed route now runs on 14 threads (``droute_top.tcl``), since
 it runs alone and takes two to four hours on eight.
+
+Detailed route and ECO:
+
+* Detailed route (``droute_top.tcl``, 14 threads): 145 minutes, ending with
+  8 violations, all on M6 over the west stack of ingest FIFO macros (x 25
+  to 33 um, y 92 to 98 um): 6 shorts between signal nets and 2 spacing
+  faults against the register files' supply straps. The register files'
+  M6 straps (0.288 um on 1.35 um) leave the only horizontal tracks over the
+  macros, and the global router, which reported no overflow there, counted
+  more of them than the detailed router could use. The earlier routes met
+  the same place (``top-route-14``, ``-16``, ``-18``).
+* ECO, first round, on the flow's extraction of the routed top: setup
+  +14.0 ps, hold -1.8 ps, 2 slew misses, neither on the bus
+  (``spine_err_uncorrected[6]``'s return buffer and a placement buffer),
+  where ``top-route-18`` read 24. No scan input was under the margin. The
+  round added 32 hold buffers and 2 driver swaps (36 cells) and routed 76
+  nets again, no bus half among them. Its detailed route did not converge
+  over the FIFO stack: from 7 violations it rose to 91 and ended at 51
+  after the router's 64 iterations (108 minutes on 14 threads).
+* A probe on the first round's database with its extraction
+  (``eco1_rc.spef``): the slowest bus repeater input 267.6 ps
+  (``bus_repeater414/A``), the slowest island repeater input 126.8 ps, no
+  bus repeater input over 280 ps; against 351.5 ps at sign-off and 24 flow
+  misses on the flow before the island. The eastern partitions' spine
+  pins, driven by the middle-channel repeaters as before, read up to
+  392.2 ps (``u_die_port3/spine_delta[342]``); the partition's timing view
+  sets no slew limit on them, and sign-off has not flagged them on any run.
+* ECO, second round: setup +13.7 ps, hold +4.8 ps (margin 5 ps), no slew
+  miss; it added 2 hold buffers and was in its detailed route at the
+  session's landing, so ``final-top`` and sign-off did not run on this
+  route.
+
+Open from this run: the detailed router's convergence over the FIFO stack,
+whose cause lies in the global router's M6 capacity over the register
+files' grid, and a sign-off of the island.

@@ -21,8 +21,10 @@ the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
 
 Figures name their run in [runs](runs/README.rst) and the run table
 (`runs/table.rst`). The latest full top sign-off is `top-signoff-13`
-(recorded; figures as `top-signoff-11`, with the partitions' power counted), on `top-route-18b`, which the flow at HEAD builds (its flow is that of commit
-e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
+(recorded; figures as `top-signoff-11`, with the partitions' power counted), on `top-route-18b`, built by the flow of commit
+e18f313. The flow at HEAD adds the repeater island (run `top-route-20`,
+not yet signed off; see Open), so the top figures below are those of the
+flow before it.
 
 - `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-10`,
   on the partition that `top-route-17` rebuilt; figures as `die-signoff-9`),
@@ -48,28 +50,29 @@ e18f313; stage `spine-top`, tried since in `top-route-19`, was withdrawn).
 
 ### Open
 
-- The bus's western halves (about 190 um of wire from the spine's mouth to
-  a repeater in the middle channel, with no row on the way) fail slew at
-  SS. `top-route-18b` left three bus repeater inputs over 320 ps, worst
-  351.5 ps. `top-route-19` tried stage `spine-top`: every half's driver a
-  BUFx16f, held against repair from before global routing. Its ECO's
-  extraction then read the inputs by the half's main layer: M6 at most
-  264 ps, M4 at most 301 ps, M2 up to 386 ps with 24 of its 130 halves over
-  320 ps, which the ECO cannot mend on held halves; the stage was
-  withdrawn. The layer of a half is settled at global route, and holding
-  M2 back over the spine there sent the bus round the partitions instead
-  of onto M4 and M6 (records in `runs/top_route.rst`). A way to keep the
-  halves off M2, or to break their run, is open.
+- The flow at HEAD (commit 9831c2a and later) cuts each bus bit's western
+  half at a repeater island halfway along the western spine. It was run as
+  `top-route-20` through global route, detailed route and the ECO's first
+  round (its second round was still running at this commit), and not yet
+  signed off (record `runs/top_route.rst`). Before the
+  ECO, the flow's extraction of the routed top read setup +14.0 ps, hold
+  -1.8 ps and two slew misses, neither on the bus, where `top-route-18`
+  had read 24; after the ECO's first round the slowest bus repeater input
+  read 267.6 ps, against 351.5 ps at `top-signoff-13` on the flow before
+  the island. No sign-off has read the island yet.
+- Detailed routing of the top does not converge over the west stack of
+  ingest FIFO macros. `top-route-20`'s first detailed route (145 minutes
+  on 14 threads) ended with 8 violations, all M6 shorts and spacing over
+  that stack (x 25 to 33 um, y 92 to 98 um), where the register files' M6
+  straps on a 1.35 um pitch leave few tracks that the global router still
+  counts as free. The ECO's first detailed route then ended at 51 after
+  the router's 64 iterations. Earlier routes met the same place
+  (`top-route-14`, `-16`, `-18`) and their ECOs cleared it by chance.
 - The ECO's routes come out closer to the partition clock trunk than
-  sign-off's spacing for the trunk's width (the technology LEF's M4
-  spacing table asks 0.072 um beside a wire 0.025 um wide or more), though
-  the router reads 0 (`top-signoff-10`: 15 faults, `top-signoff-11`: 20,
-  nearly all on spine halves that the ECO routed again). The first
-  detailed route keeps clear of the trunk. The cause in the ECO's routing
-  has not been found.
-- Detailed routing of the top takes 137 to 258 minutes, most of it on M6
-  violations over the west column's register-file grid (`top-route-14`,
-  `-16`, `-18`; `top-route-19` took 185 minutes), so a clean `make signoff` needs most of a session.
+  sign-off's spacing for the trunk's width (`top-signoff-10`: 15 faults,
+  `top-signoff-11` and `-13`: 20, nearly all on spine halves that the ECO
+  routed again); with the island the ECO's first round routed no bus half
+  again, which is not yet read by a sign-off.
 - `make signoff` from a clean checkout has not passed on the revised top, so
   release 1.0 is not made and `v1.0` is not tagged. `signoff run --release`
   has not been run on the top.
