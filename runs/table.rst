@@ -685,4 +685,4 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - 51
      - die 79,163
-     - top_route; repeater island (commit cce266d and later): global route +6.4 ps, hold +5.0 ps after one scan-input hold buffer, 1 slew miss at the estimate; detailed route 145 min on 14 threads, 8 M6 violations over the west FIFO stack; ECO first round (hold -1.8 ps, 2 slew misses, none on the bus; 36 cells, 76 nets routed again) ended its detailed route at 51 violations after 108 min; second round (setup +13.7 ps, hold +4.8 ps, 0 slew misses) still running at landing; slowest bus repeater input 267.6 ps on the flow's extraction; not signed off
+     - top_route; repeater island (commit cce266d and later): global route +6.4 ps, hold +5.0 ps after one scan-input hold buffer, 1 slew miss at the estimate; detailed route 145 min on 14 threads, 8 M6 violations over the west FIFO stack; ECO first round (hold -1.8 ps, 2 slew misses, none on the bus; 36 cells, 76 nets routed again) ended its detailed route at 51 violations after 108 min; second round (setup +13.7 ps, hold +4.8 ps, 0 slew misses) stopped in its detailed route at 113 violations; slowest bus repeater input 267.6 ps on the flow's extraction; not signed off

@@ -837,9 +837,12 @@ Detailed route and ECO:
   392.2 ps (``u_die_port3/spine_delta[342]``); the partition's timing view
   sets no slew limit on them, and sign-off has not flagged them on any run.
 * ECO, second round: setup +13.7 ps, hold +4.8 ps (margin 5 ps), no slew
-  miss; it added 2 hold buffers and was in its detailed route at the
-  session's landing, so ``final-top`` and sign-off did not run on this
-  route.
+  miss; it added 2 hold buffers, and its detailed route read 113
+  violations after its first iteration. It was stopped there, since it
+  was not converging and could not end within the session, so
+  ``final-top`` and sign-off did not run on this route. The detailed
+  route, the ECO's first round and their extractions are kept outside the
+  repository for probes.
 
 Open from this run: the detailed router's convergence over the FIFO stack,
 whose cause lies in the global router's M6 capacity over the register

@@ -53,8 +53,8 @@ flow before it.
 - The flow at HEAD (commit 9831c2a and later) cuts each bus bit's western
   half at a repeater island halfway along the western spine. It was run as
   `top-route-20` through global route, detailed route and the ECO's first
-  round (its second round was still running at this commit), and not yet
-  signed off (record `runs/top_route.rst`). Before the
+  round (its second round was stopped in its detailed route, at 113
+  violations), and not signed off (record `runs/top_route.rst`). Before the
   ECO, the flow's extraction of the routed top read setup +14.0 ps, hold
   -1.8 ps and two slew misses, neither on the bus, where `top-route-18`
   had read 24; after the ECO's first round the slowest bus repeater input
