@@ -817,9 +817,11 @@ Detailed route and ECO:
   to 33 um, y 92 to 98 um): 6 shorts between signal nets and 2 spacing
   faults against the register files' supply straps. The register files'
   M6 straps (0.288 um on 1.35 um) leave the only horizontal tracks over the
-  macros, and the global router, which reported no overflow there, counted
-  more of them than the detailed router could use. The earlier routes met
-  the same place (``top-route-14``, ``-16``, ``-18``).
+  macros. A probe on the global route counted 131 nets with M6 guides
+  across the middle macro's column (x 29.5 um, y 85 to 113 um), against
+  227 of its 438 M6 tracks clear of the straps, so plain track count does
+  not explain the violations; their cause is not found. The earlier routes
+  met the same place (``top-route-14``, ``-16``, ``-18``).
 * ECO, first round, on the flow's extraction of the routed top: setup
   +14.0 ps, hold -1.8 ps, 2 slew misses, neither on the bus
   (``spine_err_uncorrected[6]``'s return buffer and a placement buffer),
@@ -845,5 +847,4 @@ Detailed route and ECO:
   repository for probes.
 
 Open from this run: the detailed router's convergence over the FIFO stack,
-whose cause lies in the global router's M6 capacity over the register
-files' grid, and a sign-off of the island.
+whose cause is not found, and a sign-off of the island.

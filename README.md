@@ -64,9 +64,10 @@ flow before it.
   ingest FIFO macros. `top-route-20`'s first detailed route (145 minutes
   on 14 threads) ended with 8 violations, all M6 shorts and spacing over
   that stack (x 25 to 33 um, y 92 to 98 um), where the register files' M6
-  straps on a 1.35 um pitch leave few tracks that the global router still
-  counts as free. The ECO's first detailed route then ended at 51 after
-  the router's 64 iterations. Earlier routes met the same place
+  straps on a 1.35 um pitch leave the only horizontal tracks over the
+  macros; a probe found about 58% of those tracks taken by guides, so the
+  cause is not found. The ECO's first detailed route then ended at 51
+  after the router's 64 iterations. Earlier routes met the same place
   (`top-route-14`, `-16`, `-18`) and their ECOs cleared it by chance.
 - The ECO's routes come out closer to the partition clock trunk than
   sign-off's spacing for the trunk's width (`top-signoff-10`: 15 faults,
