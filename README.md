@@ -15,7 +15,7 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 The picture is the routed revised top (run `top-route-14`, drawn by `make
 image-top-final`). The global-route congestion of
 the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
-`top-route-17`).
+`top-route-20`, with the repeater island).
 
 ## Status
 
