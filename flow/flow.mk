@@ -267,7 +267,7 @@ balance-top: cts-top
 	  $(RUN) $(TOP)/balance $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/cts.odb $(OPENROAD) flow/scripts/balance.tcl
 
 groute-top: balance-top
-	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl flow/scripts/groute_top.tcl flow/scripts/spine_fill.tcl \
+	@$(STAGE) $(TOP)/groute.key $(TOP)/balance.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/groute.tcl flow/scripts/groute_top.tcl flow/scripts/macro_grid_reserve.tcl flow/scripts/spine_fill.tcl \
 	  flow/scripts/congestion_view.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_FUNC_SDC) -- \
 	  $(RUN) $(TOP)/groute $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/balance.odb DBC_SPINE_REPORT=1 \
 	  DBC_IMAGE=$(TOP)/groute_congestion.png DBC_IMAGE_WIDTH=1600 \
@@ -281,7 +281,7 @@ droute-top: groute-top
 	  $(RUN) $(TOP)/droute $(TOP_ENV) DBC_INPUT=$(TOP)/groute.odb $(OPENROAD) flow/scripts/droute_top.tcl
 
 eco-top: droute-top
-	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
+	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/scripts/macro_grid_reserve.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco1 $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
 	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl && \

@@ -47,4 +47,8 @@ proc detailed_route { args } {
   eco_top_detailed_route {*}$args
 }
 
+# The ECO's incremental global route keeps the M6 reserve over the register
+# files that the first global route had (macro_grid_reserve.tcl).
+source flow/scripts/macro_grid_reserve.tcl
+
 source flow/scripts/eco.tcl

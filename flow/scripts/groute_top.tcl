@@ -1,5 +1,6 @@
-# Global route of the top: the shared stage, then hold buffers on scan
-# inputs that it left under the hold margin.
+# Global route of the top: the shared stage, with half of M6's clear
+# capacity over the register files held back (macro_grid_reserve.tcl), then
+# hold buffers on scan inputs that it left under the hold margin.
 #
 # The shared stage's hold repair stopped at -34.9 ps on a scan input in the
 # fan-out (u_fanout.spine_delta[286]/SI), fed from a register whose QN has
@@ -10,6 +11,7 @@
 # cycle's setup margin, over 1 ns at SS, so a hold buffer on its own branch
 # costs no path anything: each pass puts one HB4xp67 before every scan
 # input still under the margin, up to four in a row.
+source flow/scripts/macro_grid_reserve.tcl
 source flow/scripts/groute.tcl
 
 read_constraints $::env(DBC_SDC)
