@@ -149,11 +149,15 @@ flat-timing-selftest:
 	@printf '%s\n' '# Self-test only: func mode at a 300 ps clock' 'set_case_analysis 0 [get_ports scan_en]' \
 	  'set_case_analysis 0 [get_ports test_mode]' 'set mode_clk_period 300' 'source constraints/dbc_top.sdc' \
 	  > $(FLAT_SELFTEST)/tight_func.sdc
+	@printf '%s\n' '# Self-test only: func mode with a slew limit of 100 ps on every pin' \
+	  'source constraints/dbc_top_func.sdc' 'set_max_transition 100 [current_design]' \
+	  > $(FLAT_SELFTEST)/slew_func.sdc
 	@status=0; \
 	$(call expect_failure,missing partition SPEF,$(FLAT_SELFTEST)/missing.log,flat_timing: FAIL$(,) missing file,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/absent.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,partition SPEF cut after one net,$(FLAT_SELFTEST)/one_net.log,unannotated drivers with loads,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_SELFTEST)/one_net.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,no abutted die ports listed,$(FLAT_SELFTEST)/no_abutted.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,clock of 300 ps,$(FLAT_SELFTEST)/tight.log,flat_timing: miss$(,) negative slack,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/tight_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,slew limit of 100 ps,$(FLAT_SELFTEST)/slew.log,pins over their slew limit,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/slew_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	if [ $$status -eq 0 ]; then echo "flat-timing-selftest: PASS"; else echo "flat-timing-selftest: FAIL"; fi; \
 	exit $$status
 

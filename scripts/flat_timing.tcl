@@ -208,6 +208,34 @@ proc slack_figures { side } {
 lassign [slack_figures max] setup_wns setup_tns
 lassign [slack_figures min] hold_wns hold_tns
 
+# Slew limits on every pin, the partitions' own cells included. A
+# partition's timing view sets no slew limit on its pins, so neither level's
+# sign-off sees the slew that the top's wires bring to the cells behind
+# them; only the flat netlist does.
+set slew_violations [sta::max_slew_violation_count]
+if {![string is integer -strict $slew_violations]} {
+  fail "slew check gave no count ('$slew_violations')"
+}
+report_check_types -max_slew -violators -digits 1 > $stem.slew.txt
+if {$slew_violations > 0} {
+  set worst_slew_pin {}
+  set worst_slew_slack {}
+  set channel [open $stem.slew.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {$worst_slew_slack == {} || $slack < $worst_slew_slack} {
+        set worst_slew_pin "$pin ($slew ps against $limit)"
+        set worst_slew_slack $slack
+      }
+    }
+  }
+  close $channel
+  if {$worst_slew_pin == {}} {
+    fail "$slew_violations slew violations, but no violator line parsed in $stem.slew.txt"
+  }
+  lappend misses "$slew_violations pins over their slew limit, worst $worst_slew_pin, see $stem.slew.txt"
+}
+
 proc internal_hold { prefix } {
   set launch {}
   foreach pin [all_registers -clock_pins] {
@@ -233,7 +261,7 @@ proc internal_hold { prefix } {
 
 set lines [list "scope $scope" "mode $mode" "corner $corner" "clock_tree_built $::clock_tree_built" \
   [format "setup_wns %.1f" $setup_wns] [format "setup_tns %.1f" $setup_tns] \
-  [format "hold_wns %.1f" $hold_wns] [format "hold_tns %.1f" $hold_tns]]
+  [format "hold_wns %.1f" $hold_wns] [format "hold_tns %.1f" $hold_tns] "slew_violations $slew_violations"]
 if {$scope == "flat"} {
   foreach partition $partitions {
     lappend lines [format "hold_internal_$partition %.1f" [internal_hold $partition/]]
