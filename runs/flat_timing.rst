@@ -147,3 +147,39 @@ partition scan inputs repeated trunks (commit d8c67d2):
     partition shift  fast       7831.5          0.0       10.4          0.0  10.4
 
 The self-test was not run again on these files.
+
+Slew check, on ``top-signoff-13`` with ``die-signoff-10``
+---------------------------------------------------------
+
+``flat_timing.tcl`` now counts the pins over their slew limit in each
+session (``sta::max_slew_violation_count``, listed by
+``report_check_types -max_slew -violators``) and fails on any. A
+partition's timing view sets no slew limit on its pins, so the top's
+sign-off does not see the slew that its wires bring to the partitions'
+input cells, and the partition's own sign-off sees only its SDC's input
+transition. One session was run by hand on ``top-signoff-13``'s sign-off
+netlist and parasitics with ``die-signoff-10``'s (flat, func, slow corner,
+``sta -threads 1``): setup +6.4 ps and hold +18.0 ps as before, and 21 pins
+over the limit, so the session fails. The worst:
+
+.. code-block:: text
+
+    Pin                                   Limit   Slew  Slack
+    u_die_port3/hold2996/A                320.0  393.1  -73.1 (VIOLATED)
+    u_die_port1/hold2996/A                320.0  392.8  -72.8 (VIOLATED)
+    u_die_port3/hold2860/A                320.0  392.8  -72.8 (VIOLATED)
+    u_die_port1/hold2860/A                320.0  392.7  -72.7 (VIOLATED)
+    u_die_port1/hold2893/A                320.0  389.4  -69.4 (VIOLATED)
+    u_die_port3/hold2893/A                320.0  389.4  -69.4 (VIOLATED)
+    u_die_port1/hold2873/A                320.0  360.4  -40.4 (VIOLATED)
+    u_die_port3/hold2873/A                320.0  360.4  -40.4 (VIOLATED)
+    bus_repeater318/A                     320.0  351.5  -31.5 (VIOLATED)
+    u_die_port2/hold2893/A                320.0  347.7  -27.7 (VIOLATED)
+
+These are the hold buffers that the partition puts behind its bus input
+pins, at the far end of the bus's eastern halves (driven by the
+middle-channel repeaters) and, on this flow before the repeater island, of
+its western halves. ``bus_repeater318/A`` is the pin that the top's
+sign-off also reports. The other seven sessions were not run with the
+check. The self-test's new case (a limit of 100 ps on every pin) has not
+been run yet.
