@@ -686,3 +686,13 @@ with the macros and, at the top, the partitions' outlines.
      - 51
      - die 79,163
      - top_route; repeater island (commit cce266d and later): global route +6.4 ps, hold +5.0 ps after one scan-input hold buffer, 1 slew miss at the estimate; detailed route 145 min on 14 threads, 8 M6 violations over the west FIFO stack; ECO first round (hold -1.8 ps, 2 slew misses, none on the bus; 36 cells, 76 nets routed again) ended its detailed route at 51 violations after 108 min; second round (setup +13.7 ps, hold +4.8 ps, 0 slew misses) stopped in its detailed route at 113 violations; slowest bus repeater input 267.6 ps on the flow's extraction; not signed off
+   * - top-route-21
+     - top
+     - sign-off
+     - +0.0067
+     - +0.0068
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - top_route; M6 reserve over the register files (commit 0acb1b3): global route +3.7 ps, hold +5.0 ps, no slew miss at the estimate; detailed route 0 violations in 820 s; ECO rounds 0 violations each (9 and 1 cells); top_signoff: top-signoff-14 FAIL on clocks (port skew, one register 55.0 ps from the mean at SS against 47.15); slew and routing pass

@@ -848,3 +848,54 @@ Detailed route and ECO:
 
 Open from this run: the detailed router's convergence over the FIFO stack,
 whose cause is not found, and a sign-off of the island.
+
+top-route-21: M6 reserve over the register files
+------------------------------------------------
+
+Flow of commit 0acb1b3 (``groute-top`` onward, the floorplan and the
+partition unchanged), run in the build folder with ``make groute-top`` and
+``make final-top``.
+
+The cause of ``top-route-20``'s last violations. A probe compared, gcell by
+gcell along x 29.5 um over the west stack's middle macro, the M6 guides
+that cross it with the M6 tracks clear of the register files' straps (a
+track within 64 nm of a strap counts as blocked). Between y 87 and 101 um
+the global router had used every clear track (for example 7 guides on 7
+clear tracks, 9 on 9), while between y 102 and 113 um it used one or two
+of four to eight. The detailed router cannot put a wire on every track
+beside the 0.288 um straps, and its violations lay in that band. Flow
+change: ``macro_grid_reserve.tcl``, sourced by ``groute_top.tcl`` and
+``eco_top.tcl``, applies ``set_global_routing_region_adjustment`` of 0.5
+on M6 over each register file and the 2 um that its grid reaches beyond
+it, at the first global route of the session.
+
+Results:
+
+* Global route: overflow 0; setup +3.7 ps and hold +5.0 ps after three
+  scan-input hold buffers (top-route-20: +6.4 ps, +5.0 ps); no slew or
+  capacitance miss at the estimate. Over the west middle macro the guides
+  now use at most about half the clear tracks of each gcell.
+* Detailed route: 820 s on 14 threads, 0 violations (top-route-20: 145
+  minutes, 8 violations). Its first iteration read 4,403.
+* ECO, first round: setup +6.7 ps, hold +2.7 ps, 2 slew misses (driver
+  swaps), 9 hold buffers; 22 nets routed again; its detailed route ended at
+  0 (662 s in all). Second round: setup +6.8 ps, hold +5.3 ps, 1 slew miss
+  (a repeater); 2 nets routed again; 0 violations (627 s).
+* ``final-top`` 50 s; then ``top-signoff-14`` (record ``top_signoff``).
+
+What the reserve cost. A probe of the guides across the east stack of
+ingest FIFO macros (x 51.8 um, y 57.6 to 142 um, 629 clear M6 tracks)
+counted 328 on ``top-route-20`` and 165 on this route: about 160 nets,
+most of them the FIFO's read data on their way to the port registers in
+the strip east of the stack, now go round the stack's ends. One of them is
+the clock net ``clknet_5_27__leaf_clk_regs``, driven from the channel
+between the stacks (``clkbuf_5_27__f_clk_regs`` at x 44.6 um) to twelve
+leaf buffers east of the stack (x 58.9 to 67.5 um): its guides reach down
+to y 46.2 um (53.0 um on ``top-route-20``), and at the slow corner on the
+sign-off parasitics its 110 fan-out port registers are clocked about 65 ps
+after the other 249 (mean arrival 538.8 ps against 465 to 475 ps). That
+is the port-skew failure of ``top-signoff-14``. The earlier clock net
+``clknet_5_27`` also ran round the stack on ``top-route-20``, where it
+gave the scan-input hold miss.
+
+The databases are kept outside the repository for probes.

@@ -407,3 +407,24 @@ in place of ``top-signoff-11``'s 52.1 mW. Its other figures equal
 VSS, 1.3716% with the partitions' power counted (1.3697% in
 ``top-signoff-11``); VDD 1.2563%. ``make check-drop-sum`` on this run and ``die-signoff-10``:
 PASS, VDD 1.5569% and VSS 1.6755% over the two levels (at most 2%).
+
+``top-signoff-14``: ``top-route-21``, recorded
+----------------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on ``top-route-21``
+(flow of commit 0acb1b3, the partition of ``die-signoff-10``), 14 minutes:
+SIGNOFF FAIL, 28 checks passing, failing on clocks alone.
+
+* clocks: port skew at SS, TT and FF, one register of 365,
+  ``u_fanout.spine_delta[229]``, 55.0 / 50.8 / 48.7 ps from the mean
+  against at most 47.15 ps (5% of the period). Cause traced in record
+  ``top_route`` (``top-route-21``): its leaf's feeding clock net runs round
+  the east FIFO stack.
+* electrical passes (13 of 13): no slew pin over, for the first time since
+  ``top-signoff-8``. routing passes: no spacing fault against the trunk.
+* Setup SS / TT / FF +6.7 / +143.0 / +220.5 ps; hold +18.6 / +11.1 / +5.3
+  ps; TNS 0; shift setup +1,444.3 ps at SS.
+* Drop 1.1761% VDD and 1.2803% VSS (at most 1.5%); power 147.24 mW
+  (estimate); die 79,163 um2. DRC and LVS pass.
+
+``make check-drop-sum`` and ``make flat-timing`` were not run on this run.
