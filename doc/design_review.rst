@@ -117,8 +117,8 @@ First review
      - The spine carried about 410 nets in 10 um. After the 25% global-route
        reserve and the rails, about 338 tracks were left, so it overflowed.
      - Only the bus and the eastern valids and credits use the spine (364
-       nets), with no rows in it save the repeater island (16.2 um of the
-       western spine's 143 um, added for R13). Eastern returns, enables,
+       nets), with no rows in it save the two repeater islands (16.2 um of
+       each pair of partitions' 143 um, added for R13). Eastern returns, enables,
        clock and reset run down the middle channel and along the south
        channel.
      - first global route of the top: overflow and spine congestion picture
@@ -223,13 +223,17 @@ was reviewed in turn. Its findings continue the first table's numbering.
        routing. The bus bits' western halves, 160 um with no row on the
        way, stayed over the limit when global routing put them on M2
        (``top-route-14`` to ``top-route-19``), so a repeater island halfway
-       along the western spine cuts each into two runs of about 80 um.
+       along the western spine cuts each into two runs of about 80 um. The
+       eastern halves, as long, brought up to 393 ps to the eastern
+       partitions' input cells in flat timing, which neither level's
+       sign-off sees; a second island halfway along the eastern spine cuts
+       them the same way.
      - slew at sign-off of ``top-route-13`` in both modes at SS, TT and FF
        (``top-signoff-8``: two pins over, on ``test_mode`` and one bus bit,
        traced in the top sign-off record) and of ``top-route-14``
        (``top-signoff-10``: one bus bit at 321.1 ps, open) and of the flow
-       with the island (``top-route-20``); the probe table in the power-grid
-       record
+       with the island (``top-route-20``); flat timing's slew check on the
+       partitions' own cells; the probe table in the power-grid record
    * - R14
      - minor
      - The revision gave 58,000 placed cells, which is the four partitions

@@ -671,7 +671,7 @@ the partition's width, so they fill a few of the north channel's rows within
 3 um of their pins.
 
 The spine carries only the 360-bit bus and the eastern partitions' valids and
-credits, 364 nets. It has no rows, except in the repeater island described
+credits, 364 nets. It has no rows, except in the two repeater islands described
 below. Its 9.96 um hold 621 tracks on M2, M4 and
 M6, or 465 after the platform's 25% global-route reserve, so the bus fills it
 to 78%. The top keeps that reserve on M2, for pin access, and holds back only
@@ -688,24 +688,34 @@ pins. With the valids there are 362 of each. The driver is a BUFx12f
 because a BUFx6f at the mouth left the repeater's input at 343 ps of slew,
 against Liberty's 320 ps.
 
-The western half of each bit is cut once more, halfway, in the repeater
-island. Without it, the 160 um half ran with no row on the way, and its slew
-at the repeater input followed the layer that global routing gave it: with a
-BUFx16f driver, up to 264 ps on M6, 301 ps on M4 and 386 ps on M2, where 24 of
-130 halves passed 320 ps (record ``top_route``, ``top-route-19``). The spine's
-M4 and M6 have 362 tracks for 362 halves, so the router cannot keep them all
-off M2, and holding M2 back sent the bus round the partitions. The island is
-16.2 um long, centred on the western partitions (x 135.6 to 151.8 um), with
-19 rows in the middle of the spine's height; 2.16 um stay clear along each
-partition edge, where the partitions' spine pins are reached. It holds one
-``BUFx4f_ASAP7_75t_L`` (``bus_island*``) for each of the 360 bits that go
-east of it, which takes the bit's repeater and the western partition pins
-east of the island's centre, while the driver keeps those west of it. Every
-run is then about 80 um. The western partitions' own valids end at the west
-end of their edge and need none. The island's rows take buffers only, and the
-core grid's rails and M5 and M6 straps; elsewhere the spine keeps no rows and
-no straps below M7. At global route (``top-route-20``) the slowest repeater
-input read 237 ps and the slowest island input 146 ps, on the estimate.
+Each half of each bit is cut once more, halfway, in a repeater island.
+Without the western island, the 160 um western half ran with no row on the
+way, and its slew at the repeater input followed the layer that global
+routing gave it: with a BUFx16f driver, up to 264 ps on M6, 301 ps on M4 and
+386 ps on M2, where 24 of 130 halves passed 320 ps (record ``top_route``,
+``top-route-19``). The spine's M4 and M6 have 362 tracks for 362 halves, so
+the router cannot keep them all off M2, and holding M2 back sent the bus round
+the partitions. The eastern half, from the middle-channel repeater along the
+eastern partitions' pins, is as long: flat timing of ``top-signoff-13`` read
+up to 393 ps at the input cells behind the eastern partitions' far pins
+(record ``flat_timing``). Neither level's sign-off sees that slew, because the
+partition's timing view sets no slew limit on its pins.
+
+Each island is 16.2 um long, centred on its pair of partitions (the western
+one at x 135.6 to 151.8 um, the eastern one at x 289.0 to 305.2 um), with 19
+rows in the middle of the spine's height; 2.16 um stay clear along each
+partition edge, where the partitions' spine pins are reached. An island holds
+one ``BUFx4f_ASAP7_75t_L`` for each bit that has a pin east of the island's
+centre: it takes those pins, and the next repeater east, while the net's
+driver keeps the pins west of it. The western island (``bus_island*``) holds
+360, one for each bit that goes on to the middle channel; the western
+partitions' own valids end at the west end of their edge and need none. The
+eastern island (``bus_island_east*``) holds 191, fed by the middle-channel
+repeaters. Every run is then about 80 um. The islands' rows take buffers
+only, and the core grid's rails and M5 and M6 straps; elsewhere the spine
+keeps no rows and no straps below M7. At global route of the western island
+alone (``top-route-20``) the slowest repeater input read 237 ps and the
+slowest island input 146 ps, on the estimate.
 
 The eastern partitions' returns, enables, error injection and reset (52 nets)
 leave at the west end of their spine edge, run down the middle channel and
@@ -752,7 +762,7 @@ power pins. The top's grid has these parts, from the bottom up:
 * M1 and M2 rails, and M5 (0.12 um on 5.4 um) and M6 straps (0.288 um on
   5.4 um) where the top has rows. The spine is left to the bus, except that
   the M5 straps cross it where it meets the middle channel and both cross the
-  repeater island. Over the channels
+  repeater islands. Over the channels
   the M5 and M7 straps keep this pitch, because the channels' tracks carry the
   bus and the returns.
 * M7 straps, 0.544 um on 10.8 um, over the whole top and tied to the

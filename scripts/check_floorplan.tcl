@@ -473,17 +473,29 @@ if {$level == "dbc_die_port"} {
   check "no strap or route on M1 to M7 in the keep-out" [expr {$shapes_inside == 0}] "$shapes_inside shapes"
 
   # Spine, from the west column to the east strip: no rows, except in the
-  # repeater island halfway along the western partitions, at most 16.2 um
-  # long and 2 um clear of each partition edge; the island holds only
-  # buffers (its repeaters and any that timing repair adds), taps and fill
+  # two repeater islands halfway along each pair of partitions, each at most
+  # 16.2 um long and 2 um clear of each partition edge; the islands hold
+  # only buffers (their repeaters and any that timing repair adds), taps and
+  # fill
   set spine_y0 [$south_west yMax]
   set spine_y1 [$north_west yMin]
-  set island_cx [expr {([$north_west xMin] + [$north_west xMax]) / 2}]
-  # The island starts on the site grid (0.054 um) just west of its place
-  set island_x0 [expr {$island_cx - round(8.154 * $dbu)}]
-  set island_x1 [expr {$island_cx + round(8.154 * $dbu)}]
   set island_y0 [expr {$spine_y0 + 2 * $dbu}]
   set island_y1 [expr {$spine_y1 - 2 * $dbu}]
+  set islands {}
+  foreach partition [list $north_west $north_east] {
+    set island_cx [expr {([$partition xMin] + [$partition xMax]) / 2}]
+    # An island starts on the site grid (0.054 um) just west of its place
+    lappend islands [list [expr {$island_cx - round(8.154 * $dbu)}] [expr {$island_cx + round(8.154 * $dbu)}]]
+  }
+  proc in_island { box islands y0 y1 } {
+    foreach island $islands {
+      lassign $island x0 x1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
   set spine_rows 0
   set stray_rows 0
   foreach row [$block getRows] {
@@ -492,12 +504,12 @@ if {$level == "dbc_die_port"} {
       continue
     }
     incr spine_rows
-    if {[$box xMin] < $island_x0 || [$box xMax] > $island_x1 || [$box yMin] < $island_y0 || [$box yMax] > $island_y1} {
+    if {![in_island $box $islands $island_y0 $island_y1]} {
       incr stray_rows
     }
   }
-  check "rows in the spine only in the repeater island" [expr {$stray_rows == 0}] \
-    "$spine_rows rows in the spine, $stray_rows outside the island"
+  check "rows in the spine only in the repeater islands" [expr {$stray_rows == 0}] \
+    "$spine_rows rows in the spine, $stray_rows outside the islands"
   set island_repeaters 0
   set stray_cells {}
   foreach inst [$block getInsts] {
@@ -506,21 +518,21 @@ if {$level == "dbc_die_port"} {
     }
     set box [$inst getBBox]
     set name [$inst getName]
-    set in_island [expr {[$box xMin] >= $island_x0 && [$box xMax] <= $island_x1 && [$box yMin] >= $island_y0 && [$box yMax] <= $island_y1}]
+    set inside [in_island $box $islands $island_y0 $island_y1]
     if {[string match bus_island* $name]} {
-      if {$in_island} {
+      if {$inside} {
         incr island_repeaters
       } else {
         lappend stray_cells $name
       }
     } elseif {[overlaps $box [$north_west xMin] $spine_y0 [$north_east xMax] $spine_y1]} {
       set master [[$inst getMaster] getName]
-      if {!$in_island || ![regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} $master]} {
+      if {!$inside || ![regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} $master]} {
         lappend stray_cells $name
       }
     }
   }
-  check "spine cells only buffers or taps or fill in the island" [expr {[llength $stray_cells] == 0}] \
+  check "spine cells only buffers or taps or fill in the islands" [expr {[llength $stray_cells] == 0}] \
     "$island_repeaters island repeaters, [llength $stray_cells] other cells [lrange $stray_cells 0 2]"
 
   # Pins by edge

@@ -60,7 +60,7 @@ check-targets-selftest:
 	$(call expect_failure,route in the keep-out,$(SELFTEST)/bad_keepout.log,FAIL  no strap or route on M1 to M7 in the keep-out,env DBC_LEVEL=dbc_top DBC_INPUT=$(SELFTEST)/bad_keepout.odb DBC_MAX_LAYER=M7 $(CHECK_OPENROAD) scripts/check_floorplan.tcl) || status=1; \
 	env DBC_INPUT=$(TARGETS_SELFTEST_TOP) DBC_OUTPUT=$(SELFTEST)/bad_spine.odb \
 	  $(CHECK_OPENROAD) scripts/break_spine.tcl > $(SELFTEST)/break_spine.log 2>&1 || status=1; \
-	$(call expect_failure,row and cell in the spine,$(SELFTEST)/bad_spine.log,FAIL  rows in the spine only in the repeater island|FAIL  spine cells only buffers or taps or fill in the island,env DBC_LEVEL=dbc_top DBC_INPUT=$(SELFTEST)/bad_spine.odb DBC_MAX_LAYER=M7 $(CHECK_OPENROAD) scripts/check_floorplan.tcl) || status=1; \
+	$(call expect_failure,row and cell in the spine,$(SELFTEST)/bad_spine.log,FAIL  rows in the spine only in the repeater islands|FAIL  spine cells only buffers or taps or fill in the islands,env DBC_LEVEL=dbc_top DBC_INPUT=$(SELFTEST)/bad_spine.odb DBC_MAX_LAYER=M7 $(CHECK_OPENROAD) scripts/check_floorplan.tcl) || status=1; \
 	$(call expect_failure,no clock tree,$(SELFTEST)/no_tree.log,FAIL  clock tree built,$(DIE_ENV) DBC_LEVEL=dbc_die_port DBC_INPUT=$(TARGETS_SELFTEST_PLACED) DBC_CORNER=slow DBC_SPEF= $(CHECK_OPENROAD) scripts/check_port_clocks.tcl) || status=1; \
 	env DBC_INPUT=$(TARGETS_SELFTEST_CTS) DBC_OUTPUT=$(SELFTEST)/bad_clocks.odb \
 	  $(CHECK_OPENROAD) scripts/break_port_clocks.tcl > $(SELFTEST)/break_port_clocks.log 2>&1 || status=1; \

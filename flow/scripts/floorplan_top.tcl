@@ -157,35 +157,48 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # The spine carries the bus alone, so it gets no cells and no rows, its
-# crossing with the middle channel included, except in the repeater island
-# halfway along the western partitions. Rows elsewhere would put rails and
-# straps across the bus where all of it has to pass.
+# crossing with the middle channel included, except in two repeater
+# islands, one halfway along each pair of partitions. Rows elsewhere would
+# put rails and straps across the bus where all of it has to pass.
 #
-# The island. Each bus bit's western half runs from its driver at the
+# The islands. Each bus bit's western half runs from its driver at the
 # spine's mouth to its repeater in the middle channel, about 160 um with no
 # row on the way, and tapped by the western partitions' pins along the
 # edge. On M2 such a half read up to 386 ps of slew at the repeater input
 # against Liberty's 320 ps at SS, even from a BUFx16f, and the layer that
 # a half takes is settled by global routing, which cannot give all 362
 # halves the 362 tracks of M4 and M6 (record top_route, top-route-19). A
-# repeater per bit in the island cuts every half into two runs of about
-# 80 um. The island is 16.2 um long, centred on the western partitions,
-# with rows only in its middle: eight rows (2.16 um, the taps' 2 um halo
-# around the partitions) stay clear along each partition edge, where the
-# partitions' spine pins are reached.
+# repeater per bit in the western island cuts every half into two runs of
+# about 80 um. The eastern half, from the middle-channel repeater along the
+# eastern partitions' pins, is as long: flat timing of top-signoff-13 read
+# up to 393 ps at the input cells behind the eastern partitions' far pins,
+# which neither level's sign-off sees, since a partition's timing view has
+# no slew limit on its pins. The eastern island cuts it the same way.
+# Each island is 16.2 um long, centred on its partitions, with rows only in
+# its middle: eight rows (2.16 um, the taps' 2 um halo around the
+# partitions) stay clear along each partition edge, where the partitions'
+# spine pins are reached.
 set spine_low [expr {$south_y + $partition_height}]
 set island_site [dbu 0.054]
 set island_width [dbu 16.2]
 set island_margin [dbu 2.16]
-set island_x0 [expr {$margin + (($west_x + $partition_width / 2 - $island_width / 2 - $margin) / $island_site) * $island_site}]
+proc island_start { partition_x } {
+  return [expr {$::margin + (($partition_x + $::partition_width / 2 - $::island_width / 2 - $::margin) / $::island_site) * $::island_site}]
+}
+set island_x0 [island_start $west_x]
 set island_x1 [expr {$island_x0 + $island_width}]
+set east_island_x0 [island_start $east_x]
+set east_island_x1 [expr {$east_island_x0 + $island_width}]
 set island_y0 [expr {$spine_low + $island_margin}]
 set island_y1 [expr {$north_y - $island_margin}]
 set spine_blockages [list \
   [list $west_x $spine_low $island_x0 $north_y] \
-  [list $island_x1 $spine_low [expr {$east_x + $partition_width}] $north_y] \
+  [list $island_x1 $spine_low $east_island_x0 $north_y] \
+  [list $east_island_x1 $spine_low [expr {$east_x + $partition_width}] $north_y] \
   [list $island_x0 $spine_low $island_x1 $island_y0] \
-  [list $island_x0 $island_y1 $island_x1 $north_y]]
+  [list $island_x0 $island_y1 $island_x1 $north_y] \
+  [list $east_island_x0 $spine_low $east_island_x1 $island_y0] \
+  [list $east_island_x0 $island_y1 $east_island_x1 $north_y]]
 foreach box $spine_blockages {
   odb::dbBlockage_create $block {*}$box
 }
@@ -310,6 +323,7 @@ foreach term [$block getBTerms] {
 # has to cross the partitions.
 set buffer_only [list \
   [list $island_x0 $island_y0 $island_x1 $island_y1] \
+  [list $east_island_x0 $island_y0 $east_island_x1 $island_y1] \
   [list [expr {$west_x + $partition_width}] 0 $east_x $die_height] \
   [list $west_x 0 [expr {$die_width - $east_strip}] $south_y] \
   [list $west_x [expr {$north_y + $partition_height}] [expr {$die_width - $east_strip}] $die_height] \
@@ -580,77 +594,96 @@ foreach net [dict keys $bus_nets] {
 }
 puts "floorplan: $drivers bus drivers at the spine's mouth"
 
-# Island repeaters. Each bus driver's net is cut at the island: the island
-# repeater takes the bit's middle-channel repeater and the partition pins
-# east of the island's centre, and the driver keeps the pins west of it.
-# Bits go in edge order (their western partition pin, west to east) row by
-# row, so that neighbouring bits stand in neighbouring rows, and each row's
-# repeaters are spread evenly along it. The western partitions' own valids
-# end at the west end of their edge and need none.
-set island_cx [expr {($island_x0 + $island_x1) / 2}]
-set island_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $island_y0 && [$box yMax] <= $island_y1 && [$box xMin] >= $island_x0 && [$box xMax] <= $island_x1} {
-    lappend island_rows [list [$box yMin] [$box yMax]]
-  }
-}
-set island_rows [lsort -integer -index 0 $island_rows]
-set island_bits {}
-foreach inst [$block getInsts] {
-  if {![string match bus_driver* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set edge_x {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] in {u_die_port0 u_die_port2}} {
-      set edge_x [[$iterm getBBox] xMin]
+# Island repeaters. Each bit's net is cut at an island: the island
+# repeater takes the pins east of the island's centre, the next repeater
+# east included, and the net's driver keeps the pins west of it. In the
+# western island the drivers are the bus drivers at the spine's mouth and
+# the next repeater is the bit's middle-channel repeater; in the eastern
+# island the drivers are the middle-channel repeaters. Bits go in edge
+# order (their partition pin nearest the driver, west to east) row by row,
+# so that neighbouring bits stand in neighbouring rows, and each row's
+# repeaters are spread evenly along it. A bit with no pin east of the
+# island's centre, such as the western partitions' own valids at the west
+# end of their edge, needs none.
+proc place_island_repeaters { driver_pattern partitions x0 x1 prefix } {
+  set block [ord::get_db_block]
+  set cx [expr {($x0 + $x1) / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $::island_y0 && [$box yMax] <= $::island_y1 && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      lappend rows [list [$box yMin] [$box yMax]]
     }
   }
-  if {$edge_x == {}} {
-    error "floorplan: bus driver [$inst getName] reaches no western partition pin"
+  set rows [lsort -integer -index 0 $rows]
+  set row_count [llength $rows]
+  if {$row_count == 0} {
+    error "floorplan: no rows in the island from x [microns $x0] um"
   }
-  lappend island_bits [list $edge_x [$net getName]]
-}
-set island_bits [lsort -integer -index 0 $island_bits]
-set row_count [llength $island_rows]
-set columns [expr {([llength $island_bits] + $row_count - 1) / $row_count}]
-set column_step [expr {($island_width - [dbu 1.0]) / $columns}]
-row_slots_init $block
-set island 0
-foreach entry $island_bits {
-  set net [$block findNet [lindex $entry 1]]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+  set bits {}
+  foreach inst [$block getInsts] {
+    if {![string match $driver_pattern [$inst getName]]} {
       continue
     }
-    set box [$iterm getBBox]
-    set inst_name [[$iterm getInst] getName]
-    if {[string match bus_repeater* $inst_name] || ([$box xMin] + [$box xMax]) / 2 > $island_cx} {
-      lappend loads "$inst_name/[[$iterm getMTerm] getName]"
+    set net [[$inst findITerm Y] getNet]
+    set edge_x {}
+    set east 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set name [[$iterm getInst] getName]
+      if {$name in $partitions && ($edge_x == {} || [$box xMin] < $edge_x)} {
+        set edge_x [$box xMin]
+      }
+      if {[string match bus_repeater* $name] || ([$box xMin] + [$box xMax]) / 2 > $cx} {
+        set east 1
+      }
+    }
+    if {$edge_x == {}} {
+      error "floorplan: [$inst getName] reaches no pin of $partitions"
+    }
+    if {$east} {
+      lappend bits [list $edge_x [$net getName]]
     }
   }
-  if {$loads == {}} {
-    # A western partition's own valid, whose pin lies at the west end
-    continue
+  set bits [lsort -integer -index 0 $bits]
+  set columns [expr {([llength $bits] + $row_count - 1) / $row_count}]
+  set column_step [expr {($::island_width - [dbu 1.0]) / $columns}]
+  row_slots_init $block
+  set placed 0
+  foreach entry $bits {
+    set net [$block findNet [lindex $entry 1]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set inst_name [[$iterm getInst] getName]
+      if {[string match bus_repeater* $inst_name] || ([$box xMin] + [$box xMax]) / 2 > $cx} {
+        lappend loads "$inst_name/[[$iterm getMTerm] getName]"
+      }
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name $prefix
+    lassign [split [lindex $loads 0] /] load_inst load_pin
+    set repeater [[[[$block findInst $load_inst] findITerm $load_pin] getNet] getFirstOutput]
+    if {$repeater == "NULL" || ![string match $prefix* [[$repeater getInst] getName]]} {
+      error "floorplan: no island repeater found for [lindex $entry 1]"
+    }
+    lassign [lindex $rows [expr {$placed % $row_count}]] y0 y1
+    set x [expr {$x0 + [dbu 0.5] + ($placed / $row_count + 0.5) * $column_step}]
+    if {![row_slots_place [$repeater getInst] [expr {round($x)}] [expr {($y0 + $y1) / 2}] $y0 $y1 [dbu 1.0]]} {
+      error "floorplan: no place in the island for the repeater of [lindex $entry 1]"
+    }
+    incr placed
   }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name bus_island
-  lassign [split [lindex $loads 0] /] load_inst load_pin
-  set repeater [[[[$block findInst $load_inst] findITerm $load_pin] getNet] getFirstOutput]
-  if {$repeater == "NULL" || ![string match bus_island* [[$repeater getInst] getName]]} {
-    error "floorplan: no island repeater found for [lindex $entry 1]"
-  }
-  lassign [lindex $island_rows [expr {$island % $row_count}]] y0 y1
-  set x [expr {$island_x0 + [dbu 0.5] + ($island / $row_count + 0.5) * $column_step}]
-  if {![row_slots_place [$repeater getInst] [expr {round($x)}] [expr {($y0 + $y1) / 2}] $y0 $y1 [dbu 1.0]]} {
-    error "floorplan: no place in the island for the repeater of [lindex $entry 1]"
-  }
-  incr island
+  puts [format "floorplan: %d island repeaters (%s) in %d rows from x %.3f to %.3f um, y %.3f to %.3f um" \
+    $placed $prefix $row_count [microns $x0] [microns $x1] [microns $::island_y0] [microns $::island_y1]]
 }
-puts [format "floorplan: %d island repeaters in %d rows from x %.3f to %.3f um, y %.3f to %.3f um" \
-  $island $row_count [microns $island_x0] [microns $island_x1] [microns $island_y0] [microns $island_y1]]
+place_island_repeaters bus_driver* {u_die_port0 u_die_port2} $island_x0 $island_x1 bus_island
+place_island_repeaters bus_repeater* {u_die_port1 u_die_port3} $east_island_x0 $east_island_x1 bus_island_east
 
 # Macros inside the die and apart, none in the keep-out
 set die [$block getDieArea]

@@ -52,8 +52,9 @@ add_pdn_connect -grid regfiles -layers {M7 M8}
 # The spine stays clear of straps on the layers of the bus. Obstructions
 # keep pdngen out, and are removed once the grid is built: M6 over the
 # whole strip between the northern and southern partitions, and M5 beside
-# the partitions, except over the repeater island. In the crossing with the middle channel the M5 straps
-# run on, since they join that channel's halves and cross the bus.
+# the partitions, except over the two repeater islands. In the crossing with
+# the middle channel the M5 straps run on, since they join that channel's
+# halves and cross the bus.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set north_west [[$block findInst u_die_port0] getBBox]
@@ -61,25 +62,31 @@ set north_east [[$block findInst u_die_port1] getBBox]
 set south_west [[$block findInst u_die_port2] getBBox]
 set spine_low [$south_west yMax]
 set spine_high [$north_west yMin]
-# The repeater island's rows take the core grid's M5 and M6 straps: the
-# obstructions stop at its ends.
-set island_x0 {}
-set island_x1 {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high && [$box xMin] >= [$north_west xMin] && [$box xMax] <= [$north_west xMax]} {
-    set island_x0 [expr {$island_x0 == {} ? [$box xMin] : min($island_x0, [$box xMin])}]
-    set island_x1 [expr {$island_x1 == {} ? [$box xMax] : max($island_x1, [$box xMax])}]
+# The repeater islands' rows take the core grid's M5 and M6 straps: the
+# obstructions stop at their ends. Each island is found from the spine rows
+# beside its pair of partitions.
+proc island_span { block partition spine_low spine_high } {
+  set x0 {}
+  set x1 {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high && [$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax]} {
+      set x0 [expr {$x0 == {} ? [$box xMin] : min($x0, [$box xMin])}]
+      set x1 [expr {$x1 == {} ? [$box xMax] : max($x1, [$box xMax])}]
+    }
   }
+  if {$x0 == {}} {
+    error "pdn: no repeater island in the spine beside the partition at x [$partition xMin]"
+  }
+  return [list $x0 $x1]
 }
-if {$island_x0 == {}} {
-  error "pdn: no repeater island in the spine"
-}
+lassign [island_span $block $north_west $spine_low $spine_high] west_x0 west_x1
+lassign [island_span $block $north_east $spine_low $spine_high] east_x0 east_x1
 set spine_obstructions {}
 foreach {layer x0 x1} [list \
-  M6 [$north_west xMin] $island_x0 M6 $island_x1 [$north_east xMax] \
-  M5 [$north_west xMin] $island_x0 M5 $island_x1 [$north_west xMax] \
-  M5 [$north_east xMin] [$north_east xMax]] {
+  M6 [$north_west xMin] $west_x0 M6 $west_x1 $east_x0 M6 $east_x1 [$north_east xMax] \
+  M5 [$north_west xMin] $west_x0 M5 $west_x1 [$north_west xMax] \
+  M5 [$north_east xMin] $east_x0 M5 $east_x1 [$north_east xMax]] {
   lappend spine_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
     $x0 $spine_low $x1 $spine_high]
 }
