@@ -4,6 +4,85 @@ source flow/scripts/setup.tcl
 read_stage_db $::env(DBC_INPUT)
 set block [ord::get_db_block]
 
+# Clock buffers with their sinks. Where the tree's branch points fall on a
+# stack of register files, legalisation puts the buffer on the channel's
+# side of the stack, and its net must cross the stack to every sink. Over
+# the east ingest FIFO stack that crossing competes with the FIFO's 360
+# read-data bits on M6, and global routing sent clknet_5_27 round the
+# stack's end, 30 to 40 um outside its pins' box, so its 100 or so port
+# registers were clocked 40 to 65 ps after the others (record top_route,
+# top-route-21 and top-route-22). A clock buffer whose sinks all lie
+# across a stack from it moves to its sinks' centroid, so that only its
+# input, one wire, crosses the stack, nearer its parent.
+proc clock_buffers_to_sinks { block } {
+  set stacks [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [list [$box xMin] [$box xMax]]
+    if {[dict exists $stacks $key]} {
+      lassign [dict get $stacks $key] y0 y1
+      dict set stacks $key [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set stacks $key [list [$box yMin] [$box yMax]]
+    }
+  }
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output == "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+      continue
+    }
+    set driver [$output getInst]
+    set box [$driver getBBox]
+    set driver_x0 [$box xMin]
+    set driver_x1 [$box xMax]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    set sinks_x0 {}
+    set sinks_x1 {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] == $driver} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr sinks
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set sinks_x0 [expr {$sinks_x0 == {} ? [$box xMin] : min($sinks_x0, [$box xMin])}]
+      set sinks_x1 [expr {$sinks_x1 == {} ? [$box xMax] : max($sinks_x1, [$box xMax])}]
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    dict for {span ys} $stacks {
+      lassign $span stack_x0 stack_x1
+      lassign $ys stack_y0 stack_y1
+      if {$driver_y < $stack_y0 || $driver_y > $stack_y1} {
+        continue
+      }
+      if {($driver_x1 <= $stack_x0 && $sinks_x0 >= $stack_x1) || ($driver_x0 >= $stack_x1 && $sinks_x1 <= $stack_x0)} {
+        $driver setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        $driver setPlacementStatus PLACED
+        lappend moved [$driver getName]
+        break
+      }
+    }
+  }
+  if {$moved != {}} {
+    detailed_placement
+  }
+  puts "balance: [llength $moved] clock buffers moved across a register-file stack to their sinks: $moved"
+}
+clock_buffers_to_sinks $block
+
 # The tree stage balances on placement estimates. The partitions' clock
 # pins hang on a trunk with a 150 um branch, which runs longer once routed,
 # so the trunk's sides and the two register groups are compared again here.

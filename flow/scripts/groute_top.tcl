@@ -55,3 +55,35 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Clock nets whose guides run more than 10 um outside their pins' box: a
+# clock net sent round a macro stack clocks its registers late (record
+# top_route, top-route-21). Reported for the record, not repaired here.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set detours {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] != "CLOCK" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x0 == {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set outside 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set outside [expr {max($outside, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
+  }
+  if {$outside > 10 * $units} {
+    lappend detours [list [$net getName] [expr {double($outside) / $units}]]
+  }
+}
+set detours [lsort -real -decreasing -index 1 $detours]
+puts "groute_top: [llength $detours] clock nets with guides over 10 um outside their pins' box[expr {[llength $detours] > 0 ? ", worst: [lrange $detours 0 4]" : ""}]"

@@ -10,14 +10,22 @@
 # while the same macro's southern part kept most of its tracks free. The
 # detailed router could not place wires on every track beside the wide
 # straps: its last 8 violations, and the ECO's 51 to 113, were M6 shorts
-# and spacing faults there. The router is therefore given half of the clear
-# M6 capacity over each register file and its grid, so that the crossings
-# spread over the macro and its neighbours.
+# and spacing faults there.
+#
+# Half of the clear capacity (top-route-21) routed clean, but it was too
+# much for the east stack, which the FIFO's 360 read-data bits and the
+# clock nets to the port registers east of it must cross: its 629 clear
+# tracks carried 328 guides without the reserve and 165 with half held
+# back, so about 160 nets went round the stack's ends, a clock net with
+# them, and that clock's 110 port registers were clocked 65 ps late. A
+# quarter held back leaves about 400 of the east stack's tracks, more than
+# its demand, and keeps every gcell over a register file at three quarters
+# of its clear tracks or less.
 #
 # The reserve is applied at the first global_route of the session, once the
 # database is loaded, and holds for the incremental routes after it.
 set macro_grid_reserve_layer M6
-set macro_grid_reserve_fraction 0.5
+set macro_grid_reserve_fraction 0.25
 set macro_grid_reserve_halo 2.0
 
 proc reserve_macro_grid { } {
