@@ -696,3 +696,13 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - die 79,163
      - top_route; M6 reserve over the register files (commit 0acb1b3): global route +3.7 ps, hold +5.0 ps, no slew miss at the estimate; detailed route 0 violations in 820 s; ECO rounds 0 violations each (9 and 1 cells); top_signoff: top-signoff-14 FAIL on clocks (port skew, one register 55.0 ps from the mean at SS against 47.15); slew and routing pass
+   * - top-route-22
+     - top
+     - sign-off
+     - +0.0137
+     - +0.0133
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - top_route; eastern island, quarter M6 reserve, clock buffers moved to their sinks (commit 04685e7): global route -0.1 ps, hold +5.0 ps, one clock net over 10 um outside its box (the root, 12.7 um); detailed route 0 in 733 s; ECO 0 and 0; top_signoff: top-signoff-15 FAIL on slew alone (wire4159/A 336 ps, a top scan chain's output); clocks pass (port skew 13.8 ps); hold +0.4 ps at FF

@@ -428,3 +428,25 @@ SIGNOFF FAIL, 28 checks passing, failing on clocks alone.
   (estimate); die 79,163 um2. DRC and LVS pass.
 
 ``make check-drop-sum`` and ``make flat-timing`` were not run on this run.
+
+``top-signoff-15``: ``top-route-22``, recorded
+----------------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on ``top-route-22``
+(flow of commit 04685e7, with both repeater islands; the partition of
+``die-signoff-10``), 15 minutes: SIGNOFF FAIL, 28 checks passing, failing
+on electrical alone.
+
+* electrical: slew, one pin in each mode and corner, ``wire4159/A`` at 336.0
+  / 330.7 / 329.1 ps (SS / TT / FF) against 320 ps, on a top scan chain's
+  output (traced in record ``top_route``, ``top-route-22``).
+* clocks pass: port skew 13.8 ps at SS against at most 47.15 ps (55.0 ps
+  on ``top-signoff-14``).
+* Setup SS / TT / FF +13.7 / +149.3 / +226.4 ps; hold +22.9 / +11.2 / +0.4
+  ps, the fast corner's on ``u_epoch_table.u_regfile.u_macro/wdata_in[25]``,
+  where the ECO's own estimate had read +5.0 ps after its repair; shift
+  setup +1,407.9 ps at SS; TNS 0.
+* Drop 1.2500% VDD and 1.2793% VSS; power 147.04 mW (estimate); die
+  79,163 um2. Routing, DRC and LVS pass.
+
+``make check-drop-sum`` and ``make flat-timing`` were not run on this run.
