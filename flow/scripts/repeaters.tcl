@@ -145,6 +145,15 @@ foreach bterm [$block getBTerms] {
   lappend ::fixed $buffer
   set load [$buffer findITerm A]
   repeat_to $load [east_way [center [driver_of $load]] [center $load]]
+  # A top chain's output passes its gate beside the port, so the long run
+  # is the chain's end ahead of the gate's data input: repeat that too.
+  # Left to repair, it took the spine on M2 and read 336 ps at the ECO
+  # (scan_out[43] on top-route-22).
+  set gate [[driver_of $load] getInst]
+  if {[string match scan_out_gate_* [$gate getName]]} {
+    set data [$gate findITerm A]
+    repeat_to $data [east_way [center [driver_of $data]] [center $data]]
+  }
   incr port_buffers
 }
 puts "repeaters: $port_buffers output port buffers at the east edge"
