@@ -94,7 +94,7 @@ proc driver_of { iterm } {
 
 # Repeaters ahead of the load pin, from the load back to the driver
 set repeaters 0
-proc repeat_to { load way } {
+proc repeat_to { load way {hold 1} } {
   set points [way_points $way]
   foreach point [lreverse $points] {
     set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -104,7 +104,9 @@ proc repeat_to { load way } {
       error "repeaters: no repeater found ahead of $name"
     }
     place_near $inst $point
-    lappend ::fixed $inst
+    if {$hold} {
+      lappend ::fixed $inst
+    }
     set load [$inst findITerm A]
     incr ::repeaters
   }
@@ -148,11 +150,14 @@ foreach bterm [$block getBTerms] {
   # A top chain's output passes its gate beside the port, so the long run
   # is the chain's end ahead of the gate's data input: repeat that too.
   # Left to repair, it took the spine on M2 and read 336 ps at the ECO
-  # (scan_out[43] on top-route-22).
+  # (scan_out[43] on top-route-22). These repeaters are placed but not
+  # held: the chain's last register also drives its functional loads, and
+  # the global route's repair stops (RSZ-3006) when it would buffer a net
+  # with a held repeater among its loads (top-route-23's first attempt).
   set gate [[driver_of $load] getInst]
   if {[string match scan_out_gate_* [$gate getName]]} {
     set data [$gate findITerm A]
-    repeat_to $data [east_way [center [driver_of $data]] [center $data]]
+    repeat_to $data [east_way [center [driver_of $data]] [center $data]] 0
   }
   incr port_buffers
 }
