@@ -41,10 +41,65 @@ proc repair_timing { args } {
 
 # The ECO's detailed route runs alone, like the top's first one, on 14
 # threads (see droute_top.tcl); the shared script sets eight.
+#
+# It can stop with DRT-1231, a pin without an access point, on a net that
+# the ECO did not touch, once new cells stand beside that pin
+# (top-route-23: u_ingest.filtered_data[151]$_DFF_P_/SI). The pins are
+# read from the stage's log, their nets' wires are destroyed, so that the
+# router routes them again with the changed nets, and the route is run
+# again, at most three more times.
+proc eco_top_pins_without_access { } {
+  set log [file rootname $::env(DBC_OUTPUT)].log
+  if {![file readable $log]} {
+    error "eco_top: no log $log to read the DRT-1231 pins from"
+  }
+  set channel [open $log]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
 rename detailed_route eco_top_detailed_route
 proc detailed_route { args } {
   set_thread_count 14
-  eco_top_detailed_route {*}$args
+  set block [ord::get_db_block]
+  set done {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {eco_top_detailed_route {*}$args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set fresh {}
+    foreach pin [eco_top_pins_without_access] {
+      if {$pin ni $done} {
+        lappend fresh $pin
+      }
+    }
+    if {$fresh == {}} {
+      error "eco_top: DRT-1231 again with no new pin in the log"
+    }
+    foreach pin $fresh {
+      lappend done $pin
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst == "NULL"} {
+        error "eco_top: no instance for DRT-1231 pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco_top: DRT-1231 on $pin, wire of [$net getName] destroyed, detailed route again"
+    }
+  }
+  error "eco_top: detailed route still stops with DRT-1231 after four attempts"
 }
 
 # The ECO's incremental global route keeps the M6 reserve over the register
