@@ -10,7 +10,8 @@
 # front of it, up to four in a row. The ECO places the new cells and routes
 # their nets with the rest of its changes.
 proc eco_scan_hold_buffers { } {
-  set hold_margin [expr {$::env(DBC_ECO_HOLD_MARGIN) * 1e-12}]
+  # get_property gives slack in the libraries' unit, ps
+  set hold_margin $::env(DBC_ECO_HOLD_MARGIN)
   set buffers 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set short {}
@@ -31,10 +32,46 @@ proc eco_scan_hold_buffers { } {
   puts "eco_top: $buffers hold buffers on scan inputs"
 }
 
+# Register-file data inputs. The shared hold repair left
+# u_epoch_table.u_regfile.u_macro/wdata_in[21] at -2.9 ps on the ECO's
+# extraction and reported it mended with no cell added, and sign-off read
+# -2.6 ps at FF (top-signoff-16; wdata_in[25] read +0.4 ps on
+# top-signoff-15). Before each hold repair, every register-file input still
+# under the ECO's hold margin, with over 100 ps of setup slack, gets one
+# HB4xp67 in front of it, up to four in a row.
+proc eco_macro_hold_buffers { } {
+  # get_property gives slack in the libraries' unit, ps
+  set hold_margin $::env(DBC_ECO_HOLD_MARGIN)
+  set setup_room 100
+  set buffers 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set short {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]] {
+      if {[get_property $pin direction] != "input" || [get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      set room [get_property $pin slack_max]
+      if {$slack != "INF" && $slack < $hold_margin && ($room == "INF" || $room > $setup_room)} {
+        lappend short [get_full_name $pin]
+      }
+    }
+    if {$short == {}} {
+      break
+    }
+    foreach pin $short {
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name macro_hold
+      incr buffers
+    }
+  }
+  puts "eco_top: $buffers hold buffers on register-file inputs"
+}
+
 rename repair_timing eco_top_repair_timing
 proc repair_timing { args } {
   if {[lsearch -exact $args -hold] >= 0} {
     eco_scan_hold_buffers
+    eco_macro_hold_buffers
   }
   eco_top_repair_timing {*}$args
 }
