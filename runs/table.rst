@@ -706,3 +706,13 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - die 79,163
      - top_route; eastern island, quarter M6 reserve, clock buffers moved to their sinks (commit 04685e7): global route -0.1 ps, hold +5.0 ps, one clock net over 10 um outside its box (the root, 12.7 um); detailed route 0 in 733 s; ECO 0 and 0; top_signoff: top-signoff-15 FAIL on slew alone (wire4159/A 336 ps, a top scan chain's output); clocks pass (port skew 13.8 ps); hold +0.4 ps at FF
+   * - top-route-23
+     - top
+     - sign-off
+     - +0.0091
+     - +0.0089
+     - 0
+     - 0
+     - 63
+     - die 79,163
+     - top_route; top chains' outputs repeated, ECO retries after DRT-1231 and buffers register-file inputs under the hold margin (commit f9ee73f): detailed route 0; ECO ended at 63 router violations (left by the ECO's second round, which found no miss); top_signoff: top-signoff-17 SIGNOFF PASS, 29 checks; hold +5.0 ps, slew worst 310.7 ps, port skew 26.9 ps

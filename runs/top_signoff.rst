@@ -450,3 +450,24 @@ on electrical alone.
   79,163 um2. Routing, DRC and LVS pass.
 
 ``make check-drop-sum`` and ``make flat-timing`` were not run on this run.
+
+``top-signoff-17``: ``top-route-23``, recorded
+----------------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 14 --record`` on ``top-route-23``
+(flow of commit f9ee73f, both repeater islands; the partition of
+``die-signoff-10``), 13 minutes: **SIGNOFF PASS**, 29 checks passing, none
+failing or open; antenna, frozen, rebuilt and faults not applicable.
+
+* Setup SS / TT / FF +9.1 / +144.9 / +222.5 ps (func), die outputs +40.8
+  ps at SS; hold +13.2 / +10.2 / +5.0 ps; TNS 0. shift setup +1,387.2 ps
+  (SS), hold as func.
+* Slew: no pin over; worst ``bus_repeater413/A`` at 310.7 ps (at most 320)
+  at SS. Port skew 26.9 ps (at most 47.15).
+* Drop 1.189% VDD and 1.2787% VSS (at most 1.5%). ``make check-drop-sum``
+  with ``die-signoff-10``: PASS, 1.4896% and 1.5826% over the two levels
+  (at most 2%).
+* Power 147.06 mW (estimate, with the partitions' 23.7 mW each); die
+  79,163 um2; 15,610 placed cells. Routing, DRC and LVS pass.
+* ``make check-die-port-pins``: PASS (1,360 die ports, each through its own
+  buffer, 2,720 nets routed).
