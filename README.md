@@ -12,71 +12,73 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 
 ![Routed top level](runs/images/dbc_top_final.png)
 
-The picture is the routed revised top (run `top-route-14`, drawn by `make
-image-top-final`). The global-route congestion of
-the flow at HEAD is `runs/images/dbc_top_groute_congestion.png` (run
-`top-route-20`, with the repeater island).
+The picture is the routed top (run `top-route-23`, drawn by `make
+image-top-final`). `runs/images/dbc_top_island.png` shows the western
+repeater island and the spine around it on the same run (`make
+image-top-island`), and `runs/images/dbc_top_groute_congestion.png` the
+global-route congestion of the same flow.
 
 ## Status
 
 Figures name their run in [runs](runs/README.rst) and the run table
-(`runs/table.rst`). The latest full top sign-off is `top-signoff-13`
-(recorded; figures as `top-signoff-11`, with the partitions' power counted), on `top-route-18b`, built by the flow of commit
-e18f313. The flow at HEAD adds the repeater island (run `top-route-20`,
-not yet signed off; see Open), so the top figures below are those of the
-flow before it.
+(`runs/table.rst`). The figures below come from the flow of commit f9ee73f
+(run `top-route-23`, signed off as `top-signoff-17`) and the partition of
+`die-signoff-10`; later commits change only records and this file.
 
-- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks (`die-signoff-10`,
-  on the partition that `top-route-17` rebuilt; figures as `die-signoff-9`),
-  and with the release bars, `signoff run --release`: SIGNOFF PASS, 29
-  checks (`die-release-1`, on the partition that a clean checkout of commit
-  d8c67d2 built; its LEF and Liberty views are byte-identical to
-  `die-signoff-9`'s; record `runs/release.rst`).
-- `dbc_top` is not signed off. `top-signoff-13` read SIGNOFF FAIL with 27
-  checks passing, on two (`top-signoff-11`, on the same databases, also
-  failed `levels`, since `die-signoff-10` had not yet judged the
-  partition's rewritten GDS):
-  - slew: three bus repeater inputs over 320 ps at SS, worst
-    `bus_repeater318/A` at 351.5 ps, on a spine half that the ECO had
-    swapped to a BUFx12f and routed again;
-  - routing: 20 M4 spacing faults against the partition clock trunk, 18 of
-    them on spine halves that the ECO routed again (the router read 0);
-  Setup, hold, clocks, drop, parasitics, port buffers, DRC and LVS pass:
-  setup +21.0 ps (SS), hold +5.1 ps (FF), drop 1.256% on VDD and 1.372% on
-  VSS (estimate).
-- Flat timing of the top with its four routed partitions passes in all
-  eight sessions on `top-signoff-11` (func setup at the slow corner +6.4
-  ps; the -29.3 ps on `scan_in[6]` of `top-signoff-10` is gone).
+- `dbc_top` is signed off: SIGNOFF PASS with 29 checks (`top-signoff-17`,
+  recorded), for the first time on the revised top.
+- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks
+  (`die-signoff-10`), and with the release bars, `signoff run --release`:
+  SIGNOFF PASS, 29 checks (`die-release-1`, record `runs/release.rst`). The
+  partition did not change this session.
+- `make check-drop-sum` (1.4896% VDD, 1.5826% VSS over both levels) and
+  `make check-die-port-pins` pass on these runs.
+
+What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
+`runs/top_signoff.rst`):
+
+- A second repeater island halfway along the eastern spine cuts the bus's
+  eastern halves, as the first cut the western ones. Flat timing's new
+  slew check had found the eastern partitions' bus input cells at up to
+  393 ps on `top-signoff-13`, which neither level's sign-off sees
+  (`runs/flat_timing.rst`).
+- Global routing holds back a quarter of M6's clear capacity over the
+  register files. The detailed route had ended over the west ingest FIFO
+  stack with 8 violations after 145 minutes; it now ends at 0 in about 12
+  minutes.
+- Clock buffers whose sinks all lie across a register-file stack move to
+  their sinks (`balance-top`), so that no leaf-level clock net is sent
+  round the stack (`top-signoff-14` failed port skew at 55 ps on one).
+- The top's scan chains' outputs get repeaters ahead of their gates
+  (`top-signoff-15` failed slew on one at 336 ps).
+- The top's ECO buffers register-file inputs under its hold margin, reads
+  that margin in ps, and routes again after DRT-1231.
 
 ### Open
 
-- The flow at HEAD (commit 9831c2a and later) cuts each bus bit's western
-  half at a repeater island halfway along the western spine. It was run as
-  `top-route-20` through global route, detailed route and the ECO's first
-  round (its second round was stopped in its detailed route, at 113
-  violations), and not signed off (record `runs/top_route.rst`). Before the
-  ECO, the flow's extraction of the routed top read setup +14.0 ps, hold
-  -1.8 ps and two slew misses, neither on the bus, where `top-route-18`
-  had read 24; after the ECO's first round the slowest bus repeater input
-  read 267.6 ps, against 351.5 ps at `top-signoff-13` on the flow before
-  the island. No sign-off has read the island yet.
-- Detailed routing of the top does not converge over the west stack of
-  ingest FIFO macros. `top-route-20`'s first detailed route (145 minutes
-  on 14 threads) ended with 8 violations, all M6 shorts and spacing over
-  that stack (x 25 to 33 um, y 92 to 98 um), where the register files' M6
-  straps on a 1.35 um pitch leave the only horizontal tracks over the
-  macros; a probe found about 58% of those tracks taken by guides, so the
-  cause is not found. The ECO's first detailed route then ended at 51
-  after the router's 64 iterations. Earlier routes met the same place
-  (`top-route-14`, `-16`, `-18`) and their ECOs cleared it by chance.
-- The ECO's routes come out closer to the partition clock trunk than
-  sign-off's spacing for the trunk's width (`top-signoff-10`: 15 faults,
-  `top-signoff-11` and `-13`: 20, nearly all on spine halves that the ECO
-  routed again); with the island the ECO's first round routed no bus half
-  again, which is not yet read by a sign-off.
-- `make signoff` from a clean checkout has not passed on the revised top, so
-  release 1.0 is not made and `v1.0` is not tagged. `signoff run --release`
-  has not been run on the top.
+- The ECO's second round found no timing or slew miss, so it did not route
+  the database again, and the router's own report keeps 63 violations
+  from the first round (59 metal spacing, most between a supply rail and a
+  clock net with a non-default rule; 3 cut spacing; 1 short on
+  `stamp_word[4]`). Sign-off's routing, DRC and LVS checks pass on this
+  database; the router's report is not read by sign-off, and these are not
+  cleared.
+- Flat timing, with its new check of every pin's slew limit, had not ended
+  on these runs when this file was written; see `runs/flat_timing.rst`.
+  The flat-timing self-test's new case has not run yet.
+- `groute_top.tcl` compares scan inputs' hold slack, which `get_property`
+  gives in ps, with a margin in seconds, so at global route it buffers
+  only scan inputs with negative hold slack. The ECO's copy of that check
+  is mended; this one was left, since mending it would route the top
+  again.
+- The top's hold at FF is +5.0 ps, at the ECO's margin; the ECO's estimate
+  and sign-off differed by up to 5 ps on register-file inputs
+  (`top-signoff-15`, `-16`).
+- `make signoff` from a clean checkout has not passed on this flow. A run
+  from a clean checkout reached the top's ECO in 62 minutes, with the same
+  detailed route as the build folder's, and was stopped there. So release
+  1.0 is not made, `v1.0` is not tagged, and `signoff run --release` has
+  not been run on the top.
 
 ### Other results
 
@@ -90,7 +92,7 @@ flow before it.
   (record `elastic_depth`). The design stays at depth 5.
 - `make handoff` (run `handoff-2`, record `runs/handoff.rst`) built the
   hand-off set of both levels from the `top-route-14` databases and passed
-  its checks; it is not a release set, since the top is not signed off.
+  its checks; it is not a release set and predates this flow.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -104,18 +106,19 @@ flow before it.
 | partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-7` | met |
 | partition outline | at most 12,200 um2 | 12,159 um2 (utilization 56.2%) | `die-signoff-7` | met |
 | partition power | estimate | 23.7 mW | `die-signoff-7` | estimate |
-| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-13` | met |
-| top static drop | at most 1.5% | 1.256% / 1.372% (estimate) | `top-signoff-13` | met |
-| drop of both levels added | at most 2% | 1.557% / 1.676% (estimate) | `make check-drop-sum` on `top-signoff-13`, `die-signoff-10` | met |
-| top setup, func, SS / TT / FF (internal) | at least 0 | +21.0 / +153.6 / +228.6 ps | `top-signoff-13` | met |
-| top setup at the die outputs, SS | at least 0 | +21.3 ps | `top-signoff-13` | met |
-| top hold, SS / TT / FF | at least 0 | +17.0 / +11.7 / +5.1 ps | `top-signoff-13` | met |
-| top setup, shift, SS | at least 0 | +1,457 ps | `top-signoff-13` | met |
-| top DRC, LVS | 0 | pass, pass | `top-signoff-13` | met |
-| top routing | 0 | 20 M4 spacing faults against the trunk | `top-signoff-13` | open |
-| top slew | at most 320 ps | 3 pins, worst 351.5 ps | `top-signoff-13` | open |
-| top power | estimate | 146.9 mW | `top-signoff-13` | estimate |
-| flat timing, 8 sessions | at least 0 | pass; func setup, slow: +6.4 ps | `make flat-timing` on `top-signoff-11` | met |
+| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-17` | met |
+| top static drop | at most 1.5% | 1.189% / 1.279% (estimate) | `top-signoff-17` | met |
+| drop of both levels added | at most 2% | 1.490% / 1.583% (estimate) | `make check-drop-sum` on `top-signoff-17`, `die-signoff-10` | met |
+| top setup, func, SS / TT / FF (internal) | at least 0 | +9.1 / +144.9 / +222.5 ps | `top-signoff-17` | met |
+| top setup at the die outputs, SS | at least 0 | +40.8 ps | `top-signoff-17` | met |
+| top hold, SS / TT / FF | at least 0 | +13.2 / +10.2 / +5.0 ps | `top-signoff-17` | met |
+| top setup, shift, SS | at least 0 | +1,387 ps | `top-signoff-17` | met |
+| top DRC, LVS, sign-off routing | 0 | pass, pass, pass | `top-signoff-17` | met |
+| top router's own report after the ECO | 0 | 63 | `top-route-23` | open |
+| top slew | at most 320 ps | 0 pins over; worst 310.7 ps | `top-signoff-17` | met |
+| top port skew, SS | at most 47.15 ps | 26.9 ps | `top-signoff-17` | met |
+| top power | estimate | 147.1 mW | `top-signoff-17` | estimate |
+| flat timing, 8 sessions, with slew | at least 0, no pin over | see `runs/flat_timing.rst` | `make flat-timing` on `top-signoff-17`, `die-signoff-10` | open |
 
 The SRAM views are typical-only fakes derated by 10%, so every timing, power
 and drop figure that rests on them is an estimate.
