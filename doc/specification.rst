@@ -490,6 +490,16 @@ ahead of the top's register tree or of the trunk until the partitions' mean
 register latency lies 40 ps ahead of the top's register mean at the slow
 corner, within 13 ps (``DBC_BLOCK_ADVANCE``).
 
+Before that, the balance stage moves each clock buffer of the top's tree
+whose sinks all lie across a stack of register files from it to its
+sinks' centroid. The tree builder's branch points fall on the FIFO stacks,
+and legalisation puts their buffers in the channel between them, so a
+leaf-level net crossed the east stack to its leaf buffers; global routing
+sent one such net round the stack's end, and its port registers were
+clocked 65 ps late (record ``top_route``, ``top-route-21``). With the move
+only the buffer's input crosses the stack. Global routing reports every
+clock net whose guides run more than 10 um outside its pins' box.
+
 The advance pays for the die port buffers described under Floorplan. Take a
 die output: it leaves a ``dbc_die_tx`` register in the partition and now
 passes a BUFx4f in the channel before it reaches the top port, and a buffer of
@@ -735,7 +745,12 @@ BUFx6f left 343 ps of slew. The nets are:
   ``apb_pslverr``. Each gets a buffer beside its port. The partitions' scan
   outputs get a new BUFx4f, and the other ports keep the buffer that they
   have, moved beside the port. BUFx4f repeaters follow every 80 um on the
-  way down the driver's channel and east along the south channel.
+  way down the driver's channel and east along the south channel. A top
+  chain's output passes a gate beside its port, so the long run is the one
+  from the chain's last register to that gate: it gets the same repeaters,
+  placed but not held against repair, since that register also drives its
+  functional loads. Left to repair, one such run took the spine on M2 and
+  read 336 ps (record ``top_route``, ``top-route-22``).
 * ``scan_en``, ``test_mode`` and the partitions' ten scan inputs
   (``scan_in[0]`` to ``scan_in[9]``, each broadcast to the same chain of all
   four partitions): each one's port buffer, a trunk west along the south
@@ -775,6 +790,15 @@ power pins. The top's grid has these parts, from the bottom up:
   each rail. The VSS straps stand half a pitch from the VDD straps, which
   leaves 1.6 um between neighbours where M8.S.8 and M9.S.8 ask 1.0 um between
   wide edges. The mesh carries no signal.
+
+Global routing holds back a quarter of M6's clear capacity over each
+register file and the 2 um that its grid reaches beyond it. M6 is the only
+layer on which a net crosses a register file from west to east, and the
+grid's straps leave about half its tracks clear. With no reserve the router
+filled every clear track over part of the west ingest FIFO stack and the
+detailed router could not finish there (``top-route-20``); with half held
+back, about 160 nets went round the east stack, a clock net among them
+(``top-route-21``).
 
 The mesh is fed from supply bumps. Each bump is a 16 um pad, and each rail's
 pads stand on a square lattice of 43.2 um, six straps of the rail. The VSS
