@@ -232,8 +232,11 @@ was reviewed in turn. Its findings continue the first table's numbering.
        (``top-signoff-8``: two pins over, on ``test_mode`` and one bus bit,
        traced in the top sign-off record) and of ``top-route-14``
        (``top-signoff-10``: one bus bit at 321.1 ps, open) and of the flow
-       with the island (``top-route-20``); flat timing's slew check on the
-       partitions' own cells; the probe table in the power-grid record
+       with both islands (``top-signoff-15``: one top scan output at 336
+       ps, whose chain run then got repeaters; ``top-signoff-17``: no pin
+       over, worst 310.7 ps); flat timing's slew check on the partitions'
+       own cells (no pin over at the slow corner in func mode on
+       ``top-signoff-17``); the probe table in the power-grid record
    * - R14
      - minor
      - The revision gave 58,000 placed cells, which is the four partitions
