@@ -183,3 +183,46 @@ its western halves. ``bus_repeater318/A`` is the pin that the top's
 sign-off also reports. The other seven sessions were not run with the
 check. The self-test's new case (a limit of 100 ps on every pin) has not
 been run yet.
+
+``top-signoff-17`` with ``die-signoff-10``
+------------------------------------------
+
+``make flat-timing`` on ``top-route-23``'s sign-off netlists and
+parasitics (``top-signoff-17``) and ``die-signoff-10``'s: FAIL, 15 of 16
+sessions pass. No session finds a pin over its slew limit: the eastern
+island removed the 21 pins of ``top-signoff-13``.
+
+.. code-block:: text
+
+    scope     mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  hold inside each partition (ps)
+    flat      func   slow         -0.2         -0.2       -4.5         -4.5  36.8 36.8 36.8 36.8
+    partition func   slow         34.1          0.0       36.8          0.0  36.8
+    flat      shift  slow       1099.6          0.0        7.9          0.0  44.7 44.7 44.7 44.7
+    partition shift  slow       7703.4          0.0       44.7          0.0  44.7
+    flat      func   fast        206.8          0.0        5.0          0.0  10.4 10.4 10.4 10.4
+    partition func   fast        162.9          0.0       10.4          0.0  10.4
+    flat      shift  fast       1444.2          0.0        5.0          0.0  10.4 10.4 10.4 10.4
+    partition shift  fast       7831.5          0.0       10.4          0.0  10.4
+
+The miss, flat func at the slow corner, read from its reports:
+
+* hold -4.5 ps from ``cp_wr_addr[0]`` to ``u_ingest.input_addr[0]``: the
+  input's external delay counts from a clock network delay of 401.7 ps,
+  and the capturing register is clocked at 476.1 ps. The top's own
+  sign-off reads this path's hold as passing (worst hold at SS +13.2 ps,
+  on another path).
+* setup -0.2 ps from ``die2_rx_version[12]`` to
+  ``u_die_port2/u_die_rx.return_version[12]``, a die input into the
+  partition; the top's sign-off reads +9.1 ps on the same path through
+  the partition's timing view.
+
+Both are port paths, whose budgets the SDC counts from the mean clock
+arrival; in the flat netlist that mean is taken over the partitions'
+registers as well. The cause was not traced further.
+
+``make flat-timing-selftest``: FAIL, 4 of 5 cases as expected. The new
+case (a 100 ps slew limit on every pin) failed the session as it should.
+The case "no abutted die ports listed" failed for another reason: on the
+revised floorplan no die port is joined by abutment, so an empty list is
+no longer a bad input, and the session failed on the func slow miss above
+instead. The case stays in as a listed miss.
