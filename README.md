@@ -63,9 +63,18 @@ What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
   `stamp_word[4]`). Sign-off's routing, DRC and LVS checks pass on this
   database; the router's report is not read by sign-off, and these are not
   cleared.
-- Flat timing, with its new check of every pin's slew limit, had not ended
-  on these runs when this file was written; see `runs/flat_timing.rst`.
-  The flat-timing self-test's new case has not run yet.
+- Flat timing of the top with its four routed partitions (`make
+  flat-timing` on `top-signoff-17` and `die-signoff-10`) fails one session
+  of 16: func mode at the slow corner misses hold by 4.5 ps (`cp_wr_addr[0]`
+  to `u_ingest.input_addr[0]`) and setup by 0.2 ps (`die2_rx_version[12]`
+  into the partition), both port paths, whose budgets the SDC counts from
+  the mean clock arrival, which in the flat netlist includes the
+  partitions' registers. The cause is not traced further. Its new slew
+  check finds no pin over in any session (21 on `top-signoff-13`).
+- `make flat-timing-selftest` fails one case of five: "no abutted die
+  ports listed" is no longer a bad input on the revised floorplan, where no
+  die port is joined by abutment. It stays in as a listed miss. The new
+  slew case fails the session as it should.
 - `groute_top.tcl` compares scan inputs' hold slack, which `get_property`
   gives in ps, with a margin in seconds, so at global route it buffers
   only scan inputs with negative hold slack. The ECO's copy of that check
@@ -118,7 +127,7 @@ What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
 | top slew | at most 320 ps | 0 pins over; worst 310.7 ps | `top-signoff-17` | met |
 | top port skew, SS | at most 47.15 ps | 26.9 ps | `top-signoff-17` | met |
 | top power | estimate | 147.1 mW | `top-signoff-17` | estimate |
-| flat timing, 8 sessions, with slew | at least 0, no pin over | see `runs/flat_timing.rst` | `make flat-timing` on `top-signoff-17`, `die-signoff-10` | open |
+| flat timing, 8 sessions, with slew | at least 0, no pin over | func slow: setup -0.2 ps, hold -4.5 ps; the other 7 pass; no slew pin over | `make flat-timing` on `top-signoff-17`, `die-signoff-10` | open |
 
 The SRAM views are typical-only fakes derated by 10%, so every timing, power
 and drop figure that rests on them is an estimate.
