@@ -471,3 +471,13 @@ failing or open; antenna, frozen, rebuilt and faults not applicable.
   79,163 um2; 15,610 placed cells. Routing, DRC and LVS pass.
 * ``make check-die-port-pins``: PASS (1,360 die ports, each through its own
   buffer, 2,720 nets routed).
+
+The project's own checks on ``top-route-23`` (the build folder, with
+``die-signoff-10``'s partition), each run once with ``make``:
+``check-targets`` PASS, ``check-targets-selftest`` PASS (every planted
+fault failed the check), ``check-die-port-pins`` PASS, ``check-drop-sum``
+PASS, ``four-state-sim`` PASS and its self-test PASS, ``scan-shift-sim``
+PASS and its self-test PASS, ``flat-timing`` FAIL (one session of 16,
+record ``flat_timing``) and ``flat-timing-selftest`` FAIL (one stale case
+of five, same record). ``check-drop-sum-selftest`` was not run this
+session. These ran in the build folder, not from a clean checkout.

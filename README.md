@@ -31,8 +31,12 @@ Figures name their run in [runs](runs/README.rst) and the run table
   (`die-signoff-10`), and with the release bars, `signoff run --release`:
   SIGNOFF PASS, 29 checks (`die-release-1`, record `runs/release.rst`). The
   partition did not change this session.
-- `make check-drop-sum` (1.4896% VDD, 1.5826% VSS over both levels) and
-  `make check-die-port-pins` pass on these runs.
+- On these runs, in the build folder: `make check-targets` and its
+  self-test, `check-die-port-pins`, `check-drop-sum` (1.4896% VDD, 1.5826%
+  VSS over both levels), `four-state-sim` and `scan-shift-sim` with their
+  self-tests pass; `flat-timing` and its self-test fail (see Open).
+- CI (`.ci/run` in a fresh clone of commit d943f63 with an empty
+  environment) passed, 9 checks, in about 17 minutes.
 
 What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
 `runs/top_signoff.rst`):
