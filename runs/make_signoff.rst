@@ -124,3 +124,20 @@ partition: SIGNOFF PASS, 29 checks. The top: synthesis to global route in 11
 minutes, detailed route in 169 minutes, and the ECO's first round stopped
 after 20 minutes (record ``top_route``, ``top-route-16``). Neither level's
 ``make signoff`` sign-off step and none of the project's checks ran.
+
+Clean checkout of commit abfb280, stopped at the top's ECO
+----------------------------------------------------------
+
+A clone of commit abfb280 with ``build`` linked to an empty folder ran
+``env -i HOME=... PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... make
+signoff``. While it ran, the checkout was moved to commit f9ee73f, whose
+change reached only the top's ECO script, before that stage started. The
+partition went from synthesis to its timing views in 17 minutes, and the
+top through its detailed route in 62 minutes in all, with the build
+folder's own runs on the same machine. Its top detailed route ended with the
+build folder's wire length and via count at every iteration, and its
+partition's fast timing view was byte-identical to the build folder's. It
+was stopped at the top's ECO to give the machine to ``top-route-23``'s ECO
+and sign-off, so it ran no sign-off and no project check. An earlier clean
+run of commit b165c34 was stopped at the partition's views, since that
+commit's ``repeat-top`` stopped the top's global route (RSZ-3006).
