@@ -139,5 +139,7 @@ build folder's wire length and via count at every iteration, and its
 partition's fast timing view was byte-identical to the build folder's. It
 was stopped at the top's ECO to give the machine to ``top-route-23``'s ECO
 and sign-off, so it ran no sign-off and no project check. An earlier clean
-run of commit b165c34 was stopped at the partition's views, since that
-commit's ``repeat-top`` stopped the top's global route (RSZ-3006).
+run, of commit b165c34 and moved to 2930203 (the fix of that commit's
+``repeat-top``, which stopped the top's global route with RSZ-3006) before
+its top stages, was stopped at the start of the top's ECO, which would
+have met DRT-1231 without the retry of abfb280.
