@@ -479,5 +479,4 @@ fault failed the check), ``check-die-port-pins`` PASS, ``check-drop-sum``
 PASS, ``four-state-sim`` PASS and its self-test PASS, ``scan-shift-sim``
 PASS and its self-test PASS, ``flat-timing`` FAIL (one session of 16,
 record ``flat_timing``) and ``flat-timing-selftest`` FAIL (one stale case
-of five, same record). ``check-drop-sum-selftest`` was not run this
-session. These ran in the build folder, not from a clean checkout.
+of five, same record). ``check-drop-sum-selftest`` PASS. These ran in the build folder, not from a clean checkout.

@@ -33,7 +33,7 @@ Figures name their run in [runs](runs/README.rst) and the run table
   partition did not change this session.
 - On these runs, in the build folder: `make check-targets` and its
   self-test, `check-die-port-pins`, `check-drop-sum` (1.4896% VDD, 1.5826%
-  VSS over both levels), `four-state-sim` and `scan-shift-sim` with their
+  VSS over both levels) and its self-test, `four-state-sim` and `scan-shift-sim` with their
   self-tests pass; `flat-timing` and its self-test fail (see Open).
 - CI (`.ci/run` in a fresh clone of commit d943f63 with an empty
   environment) passed, 9 checks, in about 17 minutes.
