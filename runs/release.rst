@@ -31,3 +31,17 @@ flipped only at the bits that ERR_INJECT names; the partition's own bench
 The DRC deck ran on 36 of the die's 135 windows, as the tool draws them.
 The power, and the drop that rests on it, are estimates, since the SRAM
 views are typical-only.
+
+``top-release-1``: the top with the release bars
+------------------------------------------------
+
+``signoff run signoff/dbc_top.toml --release -j 14`` (its own output
+folder, not recorded) on ``top-route-23``, the databases that
+``top-signoff-17`` signed, with ``die-signoff-10``'s partition: SIGNOFF
+PASS, 30 checks; ``record`` compared its 18 figures with
+``runs/signoff.csv`` and passed; antenna, frozen, rebuilt and faults not
+applicable. Its timing, drop, power and area equal ``top-signoff-17``'s.
+The run judged the build folder's databases, not those of a clean
+checkout, so release 1.0 is not made from it: ``make signoff`` from a
+clean checkout has not passed on this flow, and flat timing fails one
+session (record ``flat_timing``).

@@ -26,7 +26,9 @@ Figures name their run in [runs](runs/README.rst) and the run table
 `die-signoff-10`; later commits change only records and this file.
 
 - `dbc_top` is signed off: SIGNOFF PASS with 29 checks (`top-signoff-17`,
-  recorded), for the first time on the revised top.
+  recorded), for the first time on the revised top, and with the release
+  bars, `signoff run --release`: SIGNOFF PASS, 30 checks (`top-release-1`,
+  on the same build-folder databases; record `runs/release.rst`).
 - `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks
   (`die-signoff-10`), and with the release bars, `signoff run --release`:
   SIGNOFF PASS, 29 checks (`die-release-1`, record `runs/release.rst`). The
@@ -90,8 +92,8 @@ What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
 - `make signoff` from a clean checkout has not passed on this flow. A run
   from a clean checkout reached the top's ECO in 62 minutes, with the same
   detailed route as the build folder's, and was stopped there. So release
-  1.0 is not made, `v1.0` is not tagged, and `signoff run --release` has
-  not been run on the top.
+  1.0 is not made and `v1.0` is not tagged, although both levels pass the
+  release bars on the build folder's databases.
 
 ### Other results
 
