@@ -37,15 +37,18 @@ if {![info exists timing_view] || !$timing_view} {
 set clk_arrival [at_mean_arrival clk]
 
 # Die port
-# The die-to-die adapters sit at the die edge, and the die pins are wired straight to
-# these ports with no room for a cell between. At the fast corner the top clocks its
-# registers up to 72 ps ahead of ours (the slow corner is balanced), so the die inputs
-# keep 50 ps more hold inside the partition. Each die output drives the top's wire to
-# the die pin and the pin's 4 fF, about 12 fF in all.
+# The top puts its own buffer on every die port, in the north and south
+# channels, and repairs die-input hold on those buffers, so the die inputs
+# take no hold beyond the budget here. An extra 50 ps of hold, kept while
+# the die pins were wired straight to these ports (abutted floorplan), put
+# up to 300 ps of hold buffers on die-input paths at SS, and flat timing of
+# top-signoff-17 read -0.2 ps of setup on die2_rx_version[12], since the
+# partition's timing view carries no derate on its inner arcs. Each die
+# output drives the top's port buffer through a short wire.
 set die_inputs [get_ports {die_tx_credit die_rx_valid die_rx_version* die_rx_nak}]
 set die_outputs [get_ports {die_tx_valid die_tx_data* die_tx_mask* die_tx_addr* die_tx_version*}]
 set_input_delay {*}$clk_arrival -max 470 $die_inputs
-set_input_delay {*}$clk_arrival -min -50 $die_inputs
+set_input_delay {*}$clk_arrival -min 0 $die_inputs
 set_output_delay {*}$clk_arrival -max 470 $die_outputs
 set_output_delay {*}$clk_arrival -min 0 $die_outputs
 set_load 12 $die_outputs

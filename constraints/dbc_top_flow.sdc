@@ -15,3 +15,14 @@ set_false_path -setup -to [get_ports scan_out*]
 set_false_path -setup -to [get_pins -hierarchical */SI]
 set_false_path -setup -to [get_pins -hierarchical {u_die_port*/scan_in*}]
 set_false_path -setup -through [get_pins -hierarchical {u_die_port*/scan_out*}]
+
+# Hold guard on the inputs to the top's and the partitions' registers. The
+# port budgets count from the register nearest the mean clock arrival. In
+# flat timing that mean takes in the partitions' registers, which the top
+# clocks ahead of its own, and the register chosen there arrived 17.8 ps
+# earlier at SS than the one that the top's sign-off chose (flat timing of
+# top-signoff-17: cp_wr_addr[0] to u_ingest.input_addr[0] read -4.5 ps of
+# hold there and over +13 ps at sign-off). The flow repairs these inputs'
+# hold as if they arrived 25 ps early; sign-off keeps the budget of 0.
+set_input_delay {*}$clk_arrival -min -25 $cp_inputs
+set_input_delay {*}$clk_arrival -min -25 $die_inputs

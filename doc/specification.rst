@@ -513,11 +513,21 @@ The die inputs gain 40 ps of hold in exchange, while the paths out of the
 partitions (die outputs and spine returns) lose as much, which the hold check
 at the fast corner covers.
 
-The partition's own constraints keep 50 ps of extra hold on the die inputs
-(``set_input_delay -min -50``) and give each die output a load of 12 fF, the
-top's wire and the die pin. Both figures assume the die pin wired straight to
-the partition pin. With a buffer beside every pin the outputs see less load
-and the inputs arrive later, so both stay on the safe side.
+The partition's own constraints give the die inputs the top's hold budget of
+0 and no more, and give each die output a load of 12 fF. An extra 50 ps of
+hold (``set_input_delay -min -50``), kept from the abutted floorplan, put up
+to 300 ps of hold buffers on die-input paths at SS, and flat timing of
+top-signoff-17 read -0.2 ps of setup on one of them, since a partition's
+timing view carries no derate on its inner arcs. It was dropped: the top
+repairs die-input hold on its own port buffers. The die outputs see less
+than 12 fF through their port buffers, which is on the safe side.
+
+The top's flow constraints repair the hold of the command-processor and die
+inputs as if they arrived 25 ps early, while sign-off keeps the budget of 0.
+The port budgets count from the register nearest the mean clock arrival;
+in flat timing that mean takes in the partitions' registers, clocked ahead
+of the top's, and the register chosen there arrived 17.8 ps earlier at SS
+than the top's sign-off reference (top-signoff-17).
 
 The APB crossing uses a four-phase request and acknowledge handshake. The
 ``pclk`` side holds the address, write data and direction stable while its

@@ -125,6 +125,7 @@ eco-die-port: droute-die-port
 	@$(STAGE) $(DIE)/eco.key $(DIE)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl $(DIE_SDC) -- \
 	  bash -c '$(RUN) $(DIE)/eco_rc.spef $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(DIE)/eco $(DIE_ENV) DBC_INPUT=$(DIE)/droute.odb DBC_SPEF=$(DIE)/eco_rc.spef DBC_ECO_HOLD_MARGIN=10 \
+	  DBC_PRIOR_DRC=$(DIE)/reports/droute_drc.rpt \
 	  $(OPENROAD) flow/scripts/eco.tcl'
 
 final-die-port: eco-die-port
@@ -284,9 +285,11 @@ eco-top: droute-top
 	@$(STAGE) $(TOP)/eco.key $(TOP)/droute.key $(SETUP) $(EXTRACT) flow/scripts/route_reserve.tcl flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/scripts/macro_grid_reserve.tcl flow/scripts/eco_slew.tcl $(TOP_FLOW_SDC) $(TOP_SDC) -- \
 	  bash -c '$(RUN) $(TOP)/eco_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/droute.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco1 $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/droute.odb DBC_SPEF=$(TOP)/eco_rc.spef \
+	  DBC_PRIOR_DRC=$(TOP)/reports/droute_drc.rpt \
 	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl && \
 	  $(RUN) $(TOP)/eco1_rc.spef $(TOP_ENV) DBC_INPUT=$(TOP)/eco1.odb $(OPENROAD) flow/scripts/extract.tcl && \
 	  $(RUN) $(TOP)/eco $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/eco1.odb DBC_SPEF=$(TOP)/eco1_rc.spef \
+	  DBC_PRIOR_DRC=$(TOP)/reports/eco1_drc.rpt \
 	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl'
 
 final-top: eco-top

@@ -99,7 +99,7 @@ FLAT_TOP_SPEF ?= build/signoff/dbc_top/parasitics
 FLAT_PARTITION_SPEF ?= build/signoff/dbc_die_port/parasitics
 FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
 # The die-port pin check on the two levels' final databases must pass first.

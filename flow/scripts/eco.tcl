@@ -26,9 +26,59 @@ set hold_margin [expr {$::env(DBC_ECO_HOLD_MARGIN) * 1e-12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance misses"
 
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} {
+# Signal nets that a router's DRC report names, for routing them again.
+# Supply nets are left alone. A name that the database does not hold stops
+# the stage.
+proc eco_nets_in_drc_report { path } {
+  if {![file readable $path]} {
+    error "eco: no router report $path"
+  }
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set nets {}
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net == "NULL"} {
+        close $channel
+        error "eco: router report $path names net $name, which is not in the database"
+      }
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [list $count $nets]
+}
+
+# Router violations left by the stage before (DBC_PRIOR_DRC, its DRC
+# report): with no timing miss, the ECO still routes again, with the wires
+# of the signal nets in those violations destroyed. top-route-23's first ECO
+# round ended with 63 violations, and its second round found no miss and
+# did not route.
+set prior_nets {}
+set prior_violations 0
+if {[info exists ::env(DBC_PRIOR_DRC)]} {
+  lassign [eco_nets_in_drc_report $::env(DBC_PRIOR_DRC)] prior_violations prior_nets
+  puts "eco: $prior_violations router violations before, on [llength $prior_nets] signal nets"
+}
+
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0 && $prior_violations == 0} {
   puts "eco: no miss, database unchanged"
   write_db $::env(DBC_OUTPUT)
+  # The output's router report, empty, as the stage before left none
+  close [open $reports/[file tail [file rootname $::env(DBC_OUTPUT)]]_drc.rpt w]
   exit
 }
 
@@ -74,6 +124,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $prior_nets {
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
 if {[info exists ::eco_slew_nets]} {
   foreach net $::eco_slew_nets {
     if {[lsearch -exact $touched $net] < 0} {
@@ -93,7 +148,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/[file tail [file rootname $::env(DBC_OUTPUT)]]_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 write_db $::env(DBC_OUTPUT)
 report_design_area

@@ -105,9 +105,27 @@ proc detailed_route { args } {
   set_thread_count 14
   set block [ord::get_db_block]
   set done {}
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  set again 0
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     if {![catch {eco_top_detailed_route {*}$args} message]} {
-      return
+      # Violations left: the wires of their signal nets are destroyed and
+      # the route is run again, once (see eco_nets_in_drc_report in eco.tcl)
+      lassign [eco_nets_in_drc_report $report] count nets
+      puts "eco_top: detailed route ends with $count violations on [llength $nets] signal nets"
+      if {$count == 0 || $again > 0 || $nets == {}} {
+        return
+      }
+      incr again
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire != "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco_top: wires of [llength $nets] nets destroyed, detailed route again"
+      incr attempt -1
+      continue
     }
     if {![string match *DRT-1231* $message]} {
       error $message

@@ -1,4 +1,4 @@
-# Global route of the top: the shared stage, with half of M6's clear
+# Global route of the top: the shared stage, with a quarter of M6's clear
 # capacity over the register files held back (macro_grid_reserve.tcl), then
 # hold buffers on scan inputs that it left under the hold margin.
 #
@@ -16,7 +16,8 @@ source flow/scripts/groute.tcl
 
 read_constraints $::env(DBC_SDC)
 estimate_parasitics -global_routing
-set hold_margin [expr {$::env(DBC_HOLD_MARGIN) * 1e-12}]
+# get_property gives slack in the libraries' unit, ps, as the margin is
+set hold_margin $::env(DBC_HOLD_MARGIN)
 set scan_hold_buffers 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set short {}
