@@ -134,9 +134,15 @@ flat-timing-placed:
 	@scripts/flat_timing.sh $(PLACED)/timing $(PLACED)/dbc_top/final.v $(PLACED)/dbc_die_port/final.v \
 	  $(PLACED)/dbc_top $(PLACED)/dbc_die_port 0 "$(FLAT_MODES)" "$(FLAT_CORNERS)" || true
 
-# Four bad inputs, each in one flat session (func, slow): a missing
-# partition SPEF, a partition SPEF cut after its first net, a clock of
-# 300 ps, and an empty list of abutted die ports
+# Bad inputs, each in one flat session (func, slow): a missing partition
+# SPEF, a partition SPEF cut after its first net, an empty list of abutted
+# die ports, a clock of 300 ps, a slew limit of 100 ps, and a top SPEF
+# without the net from one die input's port buffer to its partition pin.
+# The empty list was a bad input only on the abutted floorplan; on the
+# revised one no die port is abutted, the case no longer fails, and it stays
+# in as a listed miss. The cut die-port net is the bad input that the
+# revised floorplan gives the same part of the check: a driver whose loads
+# lie in the partition, annotated, and whose top wire is not.
 FLAT_SELFTEST := build/flat/selftest
 flat_session = env DBC_SCOPE=flat DBC_MODE=func DBC_CORNER=slow DBC_PLATFORM=build/platform/asap7 \
   DBC_TOP_NETLIST=$(FLAT_TOP_NETLIST) DBC_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
@@ -146,6 +152,13 @@ flat-timing-selftest:
 	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_PARTITION_SPEF)/SS.spef > $(FLAT_SELFTEST)/one_net.spef
 	@: > $(FLAT_SELFTEST)/no_abutted.txt
+	@net=$$(sed -n 's/.*\.Y(\(die_port_net_[A-Za-z0-9_]*\)).*/\1/p' $(FLAT_TOP_NETLIST) | head -1); \
+	  id=$$(awk -v net="$$net" '$$2 == net { print $$1; exit }' $(FLAT_TOP_SPEF)/SS.spef); \
+	  if [ -z "$$net" ] || [ -z "$$id" ]; then echo "flat-timing-selftest: FAIL, no die-port input net to cut"; exit 1; fi; \
+	  awk -v head="*D_NET $$id " 'index($$0, head) == 1 { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	    $(FLAT_TOP_SPEF)/SS.spef > $(FLAT_SELFTEST)/cut_die_net.spef; \
+	  echo "$$net" > $(FLAT_SELFTEST)/cut_die_net.txt; \
+	  if cmp -s $(FLAT_TOP_SPEF)/SS.spef $(FLAT_SELFTEST)/cut_die_net.spef; then echo "flat-timing-selftest: FAIL, $$net not cut"; exit 1; fi
 	@printf '%s\n' '# Self-test only: func mode at a 300 ps clock' 'set_case_analysis 0 [get_ports scan_en]' \
 	  'set_case_analysis 0 [get_ports test_mode]' 'set mode_clk_period 300' 'source constraints/dbc_top.sdc' \
 	  > $(FLAT_SELFTEST)/tight_func.sdc
@@ -158,6 +171,7 @@ flat-timing-selftest:
 	$(call expect_failure,no abutted die ports listed,$(FLAT_SELFTEST)/no_abutted.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,clock of 300 ps,$(FLAT_SELFTEST)/tight.log,flat_timing: miss$(,) negative slack,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/tight_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,slew limit of 100 ps,$(FLAT_SELFTEST)/slew.log,pins over their slew limit,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/slew_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,die-port net cut from the top SPEF,$(FLAT_SELFTEST)/cut_die_net.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_TOP_SPEF=$(FLAT_SELFTEST)/cut_die_net.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	if [ $$status -eq 0 ]; then echo "flat-timing-selftest: PASS"; else echo "flat-timing-selftest: FAIL"; fi; \
 	exit $$status
 
