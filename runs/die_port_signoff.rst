@@ -155,3 +155,18 @@ ECO script changed (the GDS differs from build to build), and the top's
 sign-off then failed ``levels`` ("no run of its own has judged this GDS").
 ``signoff run signoff/dbc_die_port.toml -j 6 --record`` on that build:
 SIGNOFF PASS, 28 checks, figures as ``die-signoff-8``.
+
+die-signoff-11
+--------------
+
+The partition of commit 8d79f7e, whose constraints give the die inputs the
+top's hold budget of 0 in place of an extra 50 ps (left from the abutted
+floorplan), built in the build folder from synthesis (``make final-top``).
+``signoff run signoff/dbc_die_port.toml -j 4 --record``: SIGNOFF PASS, 28
+checks (excerpt ``runs/signoff/dbc_die_port.txt``).
+
+- func setup SS / TT / FF: +28.2 / +129.8 / +164.3 ps; hold +36.9 / +23.2
+  / +11.0 ps; shift setup +7.71 ns at SS; TNS 0.
+- drop 0.300% VDD / 0.304% VSS (estimate); power 23.7 mW (estimate).
+- 9,629 logic cells, 14,551 placed; cell area 2,430.5 um2; die 12,159 um2.
+- router 0 violations after the ECO, whose second pass found no miss; DRC 0.
