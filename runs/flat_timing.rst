@@ -226,3 +226,51 @@ The case "no abutted die ports listed" failed for another reason: on the
 revised floorplan no die port is joined by abutment, so an empty list is
 no longer a bad input, and the session failed on the func slow miss above
 instead. The case stays in as a listed miss.
+
+``top-signoff-18`` with ``die-signoff-11``
+------------------------------------------
+
+``make flat-timing`` on ``top-route-24``'s sign-off netlists and
+parasitics (``top-signoff-18``) and ``die-signoff-11``'s, now at the
+typical corner too (12 sessions): PASS in every session, with no pin over
+its slew limit. The partition's die inputs take the top's hold budget of
+0, and the top's flow repairs command-processor and die-input hold with a
+25 ps guard (record ``top_route``, ``top-route-24``).
+
+.. code-block:: text
+
+    scope     mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  hold inside each partition (ps)
+    flat      func   slow         34.9          0.0       23.3          0.0  36.9 36.9 36.9 36.9
+    partition func   slow         28.2          0.0       36.9          0.0  36.9
+    flat      shift  slow       1128.2          0.0       23.3          0.0  45.1 45.1 45.1 45.1
+    partition shift  slow       7703.8          0.0       45.1          0.0  45.1
+    flat      func   typical      153.9          0.0       11.7          0.0  23.2 23.2 23.2 23.2
+    partition func   typical      129.1          0.0       23.2          0.0  23.2
+    flat      shift  typical     1337.2          0.0       11.7          0.0  27.0 27.0 27.0 27.0
+    partition shift  typical     7786.8          0.0       27.0          0.0  27.0
+    flat      func   fast        225.8          0.0        5.1          0.0  11.0 11.0 11.0 11.0
+    partition func   fast        163.7          0.0       11.0          0.0  11.0
+    flat      shift  fast       1452.4          0.0        5.1          0.0  11.0 11.0 11.0 11.0
+    partition shift  fast       7831.8          0.0       11.0          0.0  11.0
+
+Read from the slow and fast func sessions with extra reports (a copy of
+the script's session with ``report_checks`` from the port groups, run by
+hand, not a project check): the die inputs' worst setup is +77.0 ps at SS
+(``u_die_port3/u_die_rx.return_version[1]``; ``die2_rx_version[12]``
+read -0.2 ps on ``top-signoff-17``), and the command-processor inputs'
+worst hold is +55.1 ps at SS and +34.4 ps at FF. The worst flat setup at
+SS is now a die output, ``die1_tx_data[201]`` at +34.9 ps (+41.0 ps at the
+top's sign-off, whose reference register arrives later). Hold inside the
+partition is 11.0 ps at FF, above the 4 to 6 ps that flat timing has taken
+from it before; flat hold at FF is +5.1 ps, on a top path.
+
+The figures file's mean clock arrivals (``clock_arrival_*``) are printed
+with one decimal in ns, so they show 0.1 or 0.2 and say little; this is a
+weakness of the script, not mended here.
+
+``make flat-timing-selftest`` (on ``top-signoff-17``'s files): FAIL, 5 of
+6 cases as expected. The new case, a top SPEF without the net from one die
+input's port buffer to its partition pin (``die_port_net_u_die_port0_0``)
+and an empty abutted list, failed the session on that partly annotated
+driver, as it should. The case "no abutted die ports listed" stays in as a
+listed miss: on the revised floorplan it is no bad input.

@@ -17,16 +17,16 @@ dbc_die_port,wire_length_um,102734
 dbc_top,bench_delta_rate_pct,100
 dbc_top,bench_grant_latency_cycles,5
 dbc_top,bench_ingest_latency_cycles,8
-dbc_top,cell_area_um2,2245.38
+dbc_top,cell_area_um2,2269.23
 dbc_top,core_area_um2,78417
 dbc_top,die_area_um2,79162.9
 dbc_top,excepted_endpoints,3392
 dbc_top,exceptions,10
-dbc_top,hold_slack_ns,0.005041
+dbc_top,hold_slack_ns,0.005122
 dbc_top,max_delays_ns,12.943
 dbc_top,period_ns,0.943
-dbc_top,power_mw,147.064
-dbc_top,setup_slack_ns,0.009075
+dbc_top,power_mw,147.015
+dbc_top,setup_slack_ns,0.041049
 dbc_top,synth_cells,9978
 dbc_top,timed_endpoints,16094
-dbc_top,wire_length_um,293831
+dbc_top,wire_length_um,293404

@@ -716,3 +716,23 @@ with the macros and, at the top, the partitions' outlines.
      - 63
      - die 79,163
      - top_route; top chains' outputs repeated, ECO retries after DRT-1231 and buffers register-file inputs under the hold margin (commit f9ee73f): detailed route 0; ECO ended at 63 router violations (left by the ECO's second round, which found no miss); top_signoff: top-signoff-17 SIGNOFF PASS, 29 checks; hold +5.0 ps, slew worst 310.7 ps, port skew 26.9 ps
+   * - die-signoff-11
+     - partition
+     - sign-off
+     - +0.0282
+     - 
+     - 0
+     - 0
+     - 0
+     - die 12,159
+     - die_port_signoff; die inputs at the top's hold budget of 0 (commit 8d79f7e): SIGNOFF PASS, 28 checks; hold +11.0 ps (FF), 9,629 logic cells
+   * - top-route-24
+     - top
+     - sign-off
+     - +0.0410
+     - +0.0406
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - top_route; flow hold guard of 25 ps on cp and die inputs, ECO routes again on router violations (commit 8d79f7e): detailed route 0; ECO rounds 0 and 0 router violations; top_signoff: top-signoff-18 SIGNOFF PASS, 29 checks; hold +5.1 ps (FF), slew worst 301.8 ps, port skew 26.5 ps; flat timing PASS, 12 sessions

@@ -480,3 +480,32 @@ PASS, ``four-state-sim`` PASS and its self-test PASS, ``scan-shift-sim``
 PASS and its self-test PASS, ``flat-timing`` FAIL (one session of 16,
 record ``flat_timing``) and ``flat-timing-selftest`` FAIL (one stale case
 of five, same record). ``check-drop-sum-selftest`` PASS. These ran in the build folder, not from a clean checkout.
+
+``top-signoff-18``: ``top-route-24``, recorded
+----------------------------------------------
+
+``signoff run signoff/dbc_top.toml -j 8 --record`` on ``top-route-24``
+(flow of commit 8d79f7e; the partition of ``die-signoff-11``), 24 minutes
+beside a clean-checkout run: **SIGNOFF PASS**, 29 checks passing, none
+failing or open; antenna, frozen, rebuilt and faults not applicable.
+Excerpt: ``runs/signoff/dbc_top.txt``.
+
+* Setup SS / TT / FF +41.0 / +151.8 / +218.1 ps (func); the worst at SS
+  is the die output ``die1_tx_data[201]`` (+41.0 ps), the worst internal
+  path +43.9 ps (``u_reset_ctrl.die_port_distribution[3]`` to
+  ``u_die_port3/rst_n``). Hold +23.3 / +11.7 / +5.1 ps; TNS 0. shift
+  setup +1,404.6 / +1,550.9 / +1,628.0 ps, hold as func.
+* Slew: no pin over; worst ``wire3185/A`` at 301.8 ps (at most 320) at
+  SS. Port skew 26.5 ps at SS (at most 47.15).
+* Drop 1.1763% VDD and 1.2786% VSS (estimate, at most 1.5%). ``make
+  check-drop-sum`` with ``die-signoff-11``: PASS, 1.4767% and 1.5826%
+  over the two levels (at most 2%).
+* Power 147.01 mW (estimate, with the partitions' 23.7 mW each); die
+  79,163 um2; 15,848 placed cells, 9,526 logic cells at the top. Routing,
+  DRC and LVS pass; the router's own report after the ECO holds no
+  violation (``router_violations`` 0).
+* Mutants at the top: the same four survivors as before (3, 16, 29 and
+  100), listed with reasons in ``runs/README.rst``.
+
+Flat timing on this run and ``die-signoff-11``: PASS in all 12 sessions
+(record ``flat_timing``).
