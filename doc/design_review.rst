@@ -205,10 +205,18 @@ was reviewed in turn. Its findings continue the first table's numbering.
        buffer cells named (BUFx4f_ASAP7_75t_SL on the die outputs,
        BUFx2_ASAP7_75t_L on the die inputs). The partitions' registers are
        clocked 40 ps ahead of the top's, and the trunk's wide wires keep its
-       east side from lagging after routing.
+       east side from lagging after routing. The partition's die inputs take
+       the top's hold budget of 0, and the top repairs die-input hold on its
+       own port buffers, with a 25 ps guard in its flow constraints on the
+       command-processor and die inputs, since flat timing counts the
+       budgets from a register that arrives about 18 ps earlier at SS.
      - ``top-route-13`` (global route and sign-off of the revised top): setup
        and hold at every die port, spine pin and die input at SS, TT and FF,
-       and flat timing
+       and flat timing; ``top-signoff-18`` (every die port, spine pin and die
+       input at SS, TT and FF in both modes: setup +41.0 ps at SS, on a die
+       output, hold +5.1 ps at FF) and flat timing of it with
+       ``die-signoff-11`` in 12 sessions (PASS; die inputs +77.0 ps of setup
+       at SS, where ``top-signoff-17`` read -0.2 ps)
    * - R13
      - serious
      - The denser grids reopened slew: 5 to 8 pins over 320 ps on the mesh,
@@ -234,9 +242,10 @@ was reviewed in turn. Its findings continue the first table's numbering.
        (``top-signoff-10``: one bus bit at 321.1 ps, open) and of the flow
        with both islands (``top-signoff-15``: one top scan output at 336
        ps, whose chain run then got repeaters; ``top-signoff-17``: no pin
-       over, worst 310.7 ps); flat timing's slew check on the partitions'
-       own cells (no pin over at the slow corner in func mode on
-       ``top-signoff-17``); the probe table in the power-grid record
+       over, worst 310.7 ps; ``top-signoff-18``: no pin over, worst 301.8
+       ps); flat timing's slew check on the partitions' own cells (no pin
+       over in any of 12 sessions on ``top-signoff-18``); the probe table in
+       the power-grid record
    * - R14
      - minor
      - The revision gave 58,000 placed cells, which is the four partitions
