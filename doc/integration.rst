@@ -167,7 +167,10 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
      - wire at most 2 ns, no hold
      - \-
 
-The minimum delay is 0 on every budgeted port. The scan budgets are a fifth of
+The minimum delay is 0 on every budgeted port. The flow repaired the hold of
+the command-processor and die inputs against -25 ps, a guard that flat
+timing of the top with its partitions needs (it counts the budgets from a
+register about 18 ps earlier at SS), so these inputs hold at 0 with margin. The scan budgets are a fifth of
 the clock period. In ``func`` the case analysis holds ``scan_en`` and
 ``test_mode`` at 0, so their budgets there matter only to the timing models.
 A chip-level path must leave the block's share of the cycle: at 1.06 GHz a die
@@ -220,10 +223,11 @@ that the SRAM views state at the testbench's sustained workload, about
 requirements' estimates (2.0 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW for
 the 32x46), so the analysed drop bounds the estimated case from above. The
 SRAM views are abstract, typical-only models, so every power and drop figure
-of the block is an estimate. The partition signs off at 0.301% on VDD and
-0.304% on VSS with 23.7 mW, estimates, as ``runs/signoff/dbc_die_port.txt``
-records. The top's drop and the block's power will be in
-``runs/signoff/dbc_top.txt`` and in the run table, ``runs/table.rst``.
+of the block is an estimate. The partition signs off at 0.300% on VDD and
+0.304% on VSS with 23.7 mW, and the top at 1.176% on VDD and 1.279% on VSS
+with 147.0 mW for the whole block, all estimates; the two levels add up to
+1.477% and 1.583% (``runs/signoff/dbc_die_port.txt``,
+``runs/signoff/dbc_top.txt``, the run table ``runs/table.rst``).
 
 Scan
 ----
@@ -314,7 +318,8 @@ sign-off command's ``sdc.tcl`` for the mean clock arrival, which is not part
 of the set. The run record Hand-off set lists the files with their sizes and
 checksums.
 
-The block is not yet signed off at the top level in this form. Its timing at
-the die ports, its slew and its drop will be recorded in
-``runs/signoff/dbc_top.txt`` and ``runs/table.rst``, and the hand-off set
-must be made again from that run.
+Both levels are signed off in this form (``top-signoff-18``,
+``die-signoff-11``): at SS the die outputs keep +41.0 ps of setup inside
+the 470 ps budget, and hold is +5.1 ps at FF. The README names the release
+whose build made the hand-off set, and the run record Hand-off set lists
+it.
