@@ -4,12 +4,15 @@ make signoff from a clean checkout
 ``make signoff`` builds both levels to GDS from a checkout, runs ``signoff
 run`` at each level (recorded) and then the project's own checks. It was
 started in a fresh clone (build folder inside the clone, 8 threads, an
-empty environment but for the tools' paths) eight times. Four runs were
+empty environment but for the tools' paths) several times; the runs
+below name their commits. The run of commit 35af187 is the first on the
+revised top to run to the end, and the one that release 1.0 rests on (last
+section). Four runs were
 stopped at a flow change; the fifth, of commit 1f61061, was stopped at the
 end of its session before the project's checks; the sixth, of commit
 3e5225c, ran to the end and failed; the seventh, of commit 6a22b62, ran to
 the end (see its section); the eighth, of commit d8c67d2, was stopped in
-the top's ECO (see the last section).
+the top's ECO (see its section).
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +146,54 @@ run, of commit b165c34 and moved to 2930203 (the fix of that commit's
 ``repeat-top``, which stopped the top's global route with RSZ-3006) before
 its top stages, was stopped at the start of the top's ECO, which would
 have met DRT-1231 without the retry of abfb280.
+
+Clean checkout of commit 35af187: both levels signed off
+---------------------------------------------------------
+
+A fresh clone of commit 35af187, with ``build`` linked to an empty folder
+under ``/var/cache``, ran ``env -i HOME=... PATH=/usr/local/sbin:...:/bin
+PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... make signoff`` from 08:33 UTC.
+It shared the machine with the build folder's ``top-route-24`` run of the
+same flow. It ended after 7,050 s (117.5 minutes) with ``make signoff:
+FAIL: flat-timing-selftest``, the listed miss below; every other step
+passed. From its log:
+
+.. code-block:: text
+
+    SIGNOFF PASS dbc_die_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dbc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-targets: PASS
+    check-targets-selftest: PASS
+    die port pins: PASS
+    flat-timing: PASS
+    selftest: FAIL  no abutted die ports listed: the bad input passed (build/flat/selftest/no_abutted.log)
+    flat-timing-selftest: FAIL
+    four-state-sim: PASS
+    four-state-sim-selftest: PASS, the planted netlists failed the check
+    scan-shift-sim: PASS
+    scan-shift-sim-selftest: PASS, both planted faults failed the check
+    check_drop_sum: PASS
+    check-drop-sum-selftest: PASS
+    make signoff: FAIL: flat-timing-selftest
+    make signoff exit 2 after 7050 s
+
+* Stage times: the partition from synthesis to its three timing views in
+  about 17 minutes (detailed route 591 s; its ECO found no miss and no
+  router violation); the top from synthesis to GDS in about 56 minutes
+  (detailed route 983 s, ECO rounds 914 s and 792 s); the partition's
+  sign-off and the top's about 14 and 20 minutes; the project's checks
+  about 15 minutes.
+* Its figures are those of the build folder's ``die-signoff-11`` and
+  ``top-signoff-18``: ``runs/signoff.csv`` came out identical, the top's
+  ``report.json`` figures differ only in the RTL simulation's run time, and
+  the top's final database is byte-identical to the build folder's. The
+  partition's final database differs in some bytes (not traced); its
+  sign-off figures are the same.
+* ``flat-timing-selftest`` fails one case of six: "no abutted die ports
+  listed" is no longer a bad input on the revised floorplan, where no die
+  port is joined by abutment. It stays in as a listed miss. The other five
+  cases, among them a top SPEF without one die input's buffer-to-partition
+  net, fail the check as they should.
+
+``die-release-2``, ``top-release-2`` and ``handoff-3`` ran on this build
+(record ``release`` and ``handoff``).

@@ -45,3 +45,64 @@ The run judged the build folder's databases, not those of a clean
 checkout, so release 1.0 is not made from it: ``make signoff`` from a
 clean checkout has not passed on this flow, and flat timing fails one
 session (record ``flat_timing``).
+
+Release 1.0: ``die-release-2``, ``top-release-2`` and ``handoff-3``
+-------------------------------------------------------------------
+
+All three ran in the clean checkout of commit 35af187 on the build folder
+that its ``make signoff`` had made (record ``make_signoff``: both levels
+SIGNOFF PASS, every project check passing but the listed miss of
+``flat-timing-selftest``), each in its own output folder, not recorded.
+
+``die-release-2``: ``signoff run signoff/dbc_die_port.toml --release -j 6``,
+SIGNOFF PASS, 29 checks; ``record`` compared 17 figures with the clean
+run's ``runs/signoff.csv`` and passed; frozen, antenna, rebuilt, levels and
+faults not applicable. From the tool's last lines:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_ingest_latency_cycles=8 bench_grant_latency_cycles=5 bench_delta_rate_pct=100 synth_cells=10366 die_area_um2=12159 core_area_um2=11914 cell_area_um2=2430.5 wire_length_um=1.0273e+05 power_mw=23.7 period_ns=0.943 setup_slack_ns=0.028219 hold_slack_ns=0.01098 timed_endpoints=13294 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS dbc_die_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutants at the release draw, judged by the top-level bench through
+``dbc_tb.dut.u_die_port0`` to ``3`` (the partition's own bench is an extra
+bench, which the mutant check does not run): 27 of 30 caught (90%, bar 85%)
+and 19 of 20 in control logic (95%, bar 70%). The survivors are three in
+the send decoder's correction (granules 0 and 4) and
+``u_replay_ctrl.spine_ack_valid`` stuck at 1. The partition's own bench
+(``send_errors`` and ``link``) reaches all four kinds, as
+``runs/README.rst`` records for the run ``mutants-port-bench``; at the
+top's pins, the spine carries the FIFO's word, flipped only at the bits
+that ERR_INJECT names, and an acknowledge that stays valid with an
+unchanged version changes nothing that the top passes on.
+
+``top-release-2``: ``signoff run signoff/dbc_top.toml --release -j 10``,
+SIGNOFF PASS, 30 checks; ``record`` compared 18 figures and passed; goals
+passed (4 of 4); frozen, antenna, rebuilt and faults not applicable:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_ingest_latency_cycles=8 bench_grant_latency_cycles=5 bench_delta_rate_pct=100 synth_cells=9978 die_area_um2=79163 core_area_um2=78417 cell_area_um2=2269.2 wire_length_um=2.934e+05 power_mw=147.01 period_ns=0.943 setup_slack_ns=0.041049 hold_slack_ns=0.005122 timed_endpoints=16094 exce[...]
+   SIGNOFF PASS dbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal ``top-signoff-18``'s (the build folder's run of the same
+flow, whose final database is byte-identical): setup SS / TT / FF +41.0 /
++151.8 / +218.1 ps, hold +23.3 / +11.7 / +5.1 ps, TNS 0; shift setup
++1,404.6 ps at SS; drop 1.1763% / 1.2786% (estimate); power 147.01 mW
+(estimate); die 79,163 um2; router 0, DRC, LVS and routing pass. The same
+four mutants survive at the top as before (``runs/README.rst``).
+
+``handoff-3``: ``make handoff HANDOFF_RUN=handoff-3`` in the same checkout
+and build folder, 2 min 38 s: PASS, 26 files (record ``handoff``). Its
+record notes that the working tree differed from the commit in
+``runs/signoff.csv`` and ``runs/images/dbc_top_groute_congestion.png``;
+both are outputs that the clean run itself wrote (the record of sign-off
+and the global route's picture), not inputs of the set.
+
+Nothing is open at either level in the release runs; ``signoff/pending``
+is empty. The listed misses that stay are the project's own:
+``flat-timing-selftest``'s stale case, and the four mutants that survive
+at the top (above).
