@@ -12,131 +12,100 @@ one partition, `dbc_die_port`, and 31 SRAM macros.
 
 ![Routed top level](runs/images/dbc_top_final.png)
 
-The picture is the routed top (run `top-route-23`, drawn by `make
-image-top-final`). `runs/images/dbc_top_island.png` shows the western
+The picture is the routed top of release 1.0 (run `top-route-24`, drawn by
+`make image-top-final`). `runs/images/dbc_top_island.png` shows the western
 repeater island and the spine around it on the same run (`make
-image-top-island`), and `runs/images/dbc_top_groute_congestion.png` the
-global-route congestion of the same flow.
+image-top-island`).
+
+## Release 1.0
+
+Release 1.0 is built from commit 35af187. `make signoff` from a clean
+checkout of that commit, with an empty build folder, built both levels and
+signed both off in 117.5 minutes; on that build, `signoff run --release`
+passed at both levels (`die-release-2`, 29 checks; `top-release-2`, 30
+checks) and `make handoff` made the hand-off set (`handoff-3`, 26 files;
+records `runs/make_signoff.rst`, `runs/release.rst`, `runs/handoff.rst`).
+The commits after 35af187 change only records, documents and this file.
+The tag `v1.0` marks the commit that records the release. Chip
+integration's notes are in `doc/integration.rst`.
 
 ## Status
 
-Figures name their run in [runs](runs/README.rst) and the run table
-(`runs/table.rst`). The figures below come from the flow of commit f9ee73f
-(run `top-route-23`, signed off as `top-signoff-17`) and the partition of
-`die-signoff-10`; later commits change only records and this file.
+Figures below are those of the release runs; the build folder's runs of the
+same flow (`die-signoff-11`, `top-signoff-18`, recorded in
+`runs/signoff.csv`) gave the same figures and a byte-identical top
+database.
 
-- `dbc_top` is signed off: SIGNOFF PASS with 29 checks (`top-signoff-17`,
-  recorded), for the first time on the revised top, and with the release
-  bars, `signoff run --release`: SIGNOFF PASS, 30 checks (`top-release-1`,
-  on the same build-folder databases; record `runs/release.rst`).
-- `dbc_die_port` is signed off: SIGNOFF PASS with 28 checks
-  (`die-signoff-10`), and with the release bars, `signoff run --release`:
-  SIGNOFF PASS, 29 checks (`die-release-1`, record `runs/release.rst`). The
-  partition did not change this session.
-- On these runs, in the build folder: `make check-targets` and its
-  self-test, `check-die-port-pins`, `check-drop-sum` (1.4896% VDD, 1.5826%
-  VSS over both levels) and its self-test, `four-state-sim` and `scan-shift-sim` with their
-  self-tests pass; `flat-timing` and its self-test fail (see Open).
-- CI (`.ci/run` in a fresh clone of commit d943f63 with an empty
-  environment) passed, 9 checks, in about 17 minutes.
-
-What closed the top since `top-signoff-13` (records `runs/top_route.rst`,
-`runs/top_signoff.rst`):
-
-- A second repeater island halfway along the eastern spine cuts the bus's
-  eastern halves, as the first cut the western ones. Flat timing's new
-  slew check had found the eastern partitions' bus input cells at up to
-  393 ps on `top-signoff-13`, which neither level's sign-off sees
-  (`runs/flat_timing.rst`).
-- Global routing holds back a quarter of M6's clear capacity over the
-  register files. The detailed route had ended over the west ingest FIFO
-  stack with 8 violations after 145 minutes; it now ends at 0 in about 12
-  minutes.
-- Clock buffers whose sinks all lie across a register-file stack move to
-  their sinks (`balance-top`), so that no leaf-level clock net is sent
-  round the stack (`top-signoff-14` failed port skew at 55 ps on one).
-- The top's scan chains' outputs get repeaters ahead of their gates
-  (`top-signoff-15` failed slew on one at 336 ps).
-- The top's ECO buffers register-file inputs under its hold margin, reads
-  that margin in ps, and routes again after DRT-1231.
+- `dbc_die_port`: SIGNOFF PASS, 28 checks (29 with the release bars).
+- `dbc_top`: SIGNOFF PASS, 29 checks (30 with the release bars). The
+  router's own report after the ECO holds no violation.
+- Project checks in the clean run: `check-targets`, `check-die-port-pins`,
+  `flat-timing` (12 sessions: func and shift at SS, TT and FF, flat and
+  partition alone), `four-state-sim`, `scan-shift-sim` and
+  `check-drop-sum` pass, and so do their self-tests but one case (Open).
+- CI: `.ci/run` in a fresh clone with an empty environment (see
+  `runs/README.rst` for the last run and its commit).
 
 ### Open
 
-- The ECO's second round found no timing or slew miss, so it did not route
-  the database again, and the router's own report keeps 63 violations
-  from the first round (59 metal spacing, most between a supply rail and a
-  clock net with a non-default rule; 3 cut spacing; 1 short on
-  `stamp_word[4]`). Sign-off's routing, DRC and LVS checks pass on this
-  database; the router's report is not read by sign-off, and these are not
-  cleared.
-- Flat timing of the top with its four routed partitions (`make
-  flat-timing` on `top-signoff-17` and `die-signoff-10`) fails one session
-  of 16: func mode at the slow corner misses hold by 4.5 ps (`cp_wr_addr[0]`
-  to `u_ingest.input_addr[0]`) and setup by 0.2 ps (`die2_rx_version[12]`
-  into the partition), both port paths, whose budgets the SDC counts from
-  the mean clock arrival, which in the flat netlist includes the
-  partitions' registers. The cause is not traced further. Its new slew
-  check finds no pin over in any session (21 on `top-signoff-13`).
-- `make flat-timing-selftest` fails one case of five: "no abutted die
-  ports listed" is no longer a bad input on the revised floorplan, where no
-  die port is joined by abutment. It stays in as a listed miss. The new
-  slew case fails the session as it should.
-- `groute_top.tcl` compares scan inputs' hold slack, which `get_property`
-  gives in ps, with a margin in seconds, so at global route it buffers
-  only scan inputs with negative hold slack. The ECO's copy of that check
-  is mended; this one was left, since mending it would route the top
-  again.
-- The top's hold at FF is +5.0 ps, at the ECO's margin; the ECO's estimate
-  and sign-off differed by up to 5 ps on register-file inputs
-  (`top-signoff-15`, `-16`).
-- `make signoff` from a clean checkout has not passed on this flow. A run
-  from a clean checkout reached the top's ECO in 62 minutes, with the same
-  detailed route as the build folder's, and was stopped there. So release
-  1.0 is not made and `v1.0` is not tagged, although both levels pass the
-  release bars on the build folder's databases.
+- `make flat-timing-selftest` fails one case of six: "no abutted die ports
+  listed" was a bad input on the abutted floorplan and is none on the
+  revised one, where every die port has its own buffer and wire. It stays
+  in as a listed miss, so `make signoff` ends with `FAIL:
+  flat-timing-selftest` although every sign-off and check passes. A sixth
+  case (a top SPEF without one die input's buffer-to-partition net) fails
+  the check as it should.
+- Mutants: at the release draw, four survive the top-level bench at the
+  partition (three in the send decoder's correction, and
+  `spine_ack_valid` stuck at 1), which the partition's own bench reaches
+  but the mutant check does not run; four survive at the top that no top
+  pin reaches. Both lists, with reasons, are in `runs/release.rst` and
+  `runs/README.rst`.
+- The hold at FF is +5.1 ps at the top, at the flow's margin of 5 ps.
+- Flat timing's figures file prints the mean clock arrivals in ns with one
+  decimal, so they say little; the timing figures are unaffected.
+- Every figure that rests on the SRAM views (timing through the macros,
+  power, drop) is an estimate: the views are typical-only abstract models,
+  derated by 10%.
+
+### Targets
+
+| target | limit | measured | run | state |
+| --- | --- | --- | --- | --- |
+| delta rate, workload run | 100% | 100% | bench in `top-release-2` | met |
+| ingest latency | at most 12 cycles | 8 | bench in `top-release-2` | met |
+| grant latency | at most 7 cycles | 5 | bench in `top-release-2` | met |
+| partition setup, func, SS / TT / FF | at least 0 | +28.2 / +129.8 / +164.3 ps | `die-release-2` | met |
+| partition hold, SS / TT / FF | at least 0 | +36.9 / +23.2 / +11.0 ps | `die-release-2` | met |
+| partition setup, shift, SS | at least 0 | +7.71 ns | `die-release-2` | met |
+| partition static drop | at most 0.5% | 0.300% / 0.304% (estimate) | `die-release-2` | met |
+| partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-release-2` | met |
+| partition outline | at most 12,200 um2 | 12,159 um2 | `die-release-2` | met |
+| partition cells | at most 20,000 | 9,629 (size check), 14,551 placed | `die-release-2` | met |
+| partition power | estimate | 23.7 mW | `die-release-2` | estimate |
+| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-release-2` | met |
+| top static drop | at most 1.5% | 1.176% / 1.279% (estimate) | `top-release-2` | met |
+| drop of both levels added | at most 2% | 1.477% / 1.583% (estimate) | `make check-drop-sum` in the clean run | met |
+| top setup, func, SS / TT / FF | at least 0 | +41.0 / +151.8 / +218.1 ps (SS worst at a die output) | `top-release-2` | met |
+| top hold, SS / TT / FF | at least 0 | +23.3 / +11.7 / +5.1 ps | `top-release-2` | met |
+| top setup, shift, SS | at least 0 | +1,404.6 ps | `top-release-2` | met |
+| top TNS | 0 | 0 | `top-release-2` | met |
+| top DRC, LVS, sign-off routing | pass | pass, pass, pass | `top-release-2` | met |
+| top router's own report after the ECO | 0 | 0 | `top-route-24` | met |
+| top slew | at most 320 ps | 0 pins over; worst 301.8 ps | `top-release-2` | met |
+| top port skew, SS | at most 47.15 ps | 26.5 ps | `top-release-2` | met |
+| top cells | at most 28,000 | size check passes, cells inside the partitions not counted; 9,526 logic and 15,848 placed at the top | `top-release-2` | met |
+| top power | estimate | 147.0 mW | `top-release-2` | estimate |
+| flat timing, 12 sessions, with slew | at least 0, no pin over | worst setup +34.9 ps (func SS), worst hold +5.1 ps (FF); no slew pin over | `make flat-timing` in the clean run | met |
+
+All figures come from the build of commit 35af187.
 
 ### Other results
 
 - RTL is frozen at commit 111a2a8. Coverage is 100% of lines and branches at
-  both levels. Mutants: none survives at the partition with its own bench,
-  three survive the top-level bench that binds at a release (send-decoder
-  correction, which only the partition's own bench reaches), and four
-  survive at the top that no top pin reaches, listed with reasons in
-  `runs/README.rst` and `runs/release.rst`.
+  both levels.
 - `make bench-depth` shows full rate at `ELASTIC_DEPTH` 3 and 4 and 66% at 2
   (record `elastic_depth`). The design stays at depth 5.
-- `make handoff` (run `handoff-2`, record `runs/handoff.rst`) built the
-  hand-off set of both levels from the `top-route-14` databases and passed
-  its checks; it is not a release set and predates this flow.
-
-| target | limit | measured | run | state |
-| --- | --- | --- | --- | --- |
-| delta rate, workload run | 100% | 100% | bench | met |
-| ingest latency | at most 12 cycles | 8 | bench | met |
-| grant latency | at most 7 cycles | 5 | bench | met |
-| partition setup, func, SS / TT / FF | at least 0 | +31.8 / +137.5 / +190.0 ps | `die-signoff-7`; SS also `die-release-1` | met |
-| partition hold, func and shift, SS / TT / FF | at least 0 | +36.8 / +23.1 / +10.4 ps | `die-signoff-7` | met |
-| partition setup, shift, SS | at least 0 | +7.71 ns | `die-signoff-7` | met |
-| partition static drop | at most 0.5% | 0.301% / 0.304% (estimate) | `die-signoff-7` | met |
-| partition DRC, router violations | 0 | 0, 0 (no antenna rules in the kit) | `die-signoff-7` | met |
-| partition outline | at most 12,200 um2 | 12,159 um2 (utilization 56.2%) | `die-signoff-7` | met |
-| partition power | estimate | 23.7 mW | `die-signoff-7` | estimate |
-| top outline | at most 79,200 um2 | 79,163 um2 (402.832 x 196.516 um) | `top-signoff-17` | met |
-| top static drop | at most 1.5% | 1.189% / 1.279% (estimate) | `top-signoff-17` | met |
-| drop of both levels added | at most 2% | 1.490% / 1.583% (estimate) | `make check-drop-sum` on `top-signoff-17`, `die-signoff-10` | met |
-| top setup, func, SS / TT / FF (internal) | at least 0 | +9.1 / +144.9 / +222.5 ps | `top-signoff-17` | met |
-| top setup at the die outputs, SS | at least 0 | +40.8 ps | `top-signoff-17` | met |
-| top hold, SS / TT / FF | at least 0 | +13.2 / +10.2 / +5.0 ps | `top-signoff-17` | met |
-| top setup, shift, SS | at least 0 | +1,387 ps | `top-signoff-17` | met |
-| top DRC, LVS, sign-off routing | 0 | pass, pass, pass | `top-signoff-17` | met |
-| top router's own report after the ECO | 0 | 63 | `top-route-23` | open |
-| top slew | at most 320 ps | 0 pins over; worst 310.7 ps | `top-signoff-17` | met |
-| top port skew, SS | at most 47.15 ps | 26.9 ps | `top-signoff-17` | met |
-| top power | estimate | 147.1 mW | `top-signoff-17` | estimate |
-| flat timing, 8 sessions, with slew | at least 0, no pin over | func slow: setup -0.2 ps, hold -4.5 ps; the other 7 pass; no slew pin over | `make flat-timing` on `top-signoff-17`, `die-signoff-10` | open |
-
-The SRAM views are typical-only fakes derated by 10%, so every timing, power
-and drop figure that rests on them is an estimate.
 
 ## Layout of the repository
 
