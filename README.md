@@ -93,7 +93,7 @@ database.
 | top DRC, LVS, sign-off routing | pass | pass, pass, pass | `top-release-2` | met |
 | top router's own report after the ECO | 0 | 0 | `top-route-24` | met |
 | top slew | at most 320 ps | 0 pins over; worst 301.8 ps | `top-release-2` | met |
-| top port skew, SS | at most 47.15 ps | 26.5 ps | `top-release-2` | met |
+| top port skew | at most 47.15 ps | 26.5 ps at SS, 27.1 ps at the worst corner | `top-release-2` | met |
 | top cells | at most 28,000 | size check passes, cells inside the partitions not counted; 9,526 logic and 15,848 placed at the top | `top-release-2` | met |
 | top power | estimate | 147.0 mW | `top-release-2` | estimate |
 | flat timing, 12 sessions, with slew | at least 0, no pin over | worst setup +34.9 ps (func SS), worst hold +5.1 ps (FF); no slew pin over | `make flat-timing` in the clean run | met |
