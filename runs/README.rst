@@ -145,7 +145,9 @@ Function
    * - CI (``make ci``) in a fresh clone
      - about 17 minutes; the first pass found the two faults fixed in the
        commit that follows it (a black-box netlist that OpenSTA could not
-       read, and a self-test that could not turn a firm macro)
+       read, and a self-test that could not turn a firm macro). The last
+       run, of commit 2ba112e on a new machine: 9 of 9 steps passed in
+       1,122 s (``runs/release.rst``)
 
 Both mutant runs use the commands of ``make mutants``. ``mutants-freeze`` ran
 on the bench as it stood at the RTL freeze. ``mutants-port-bench`` added

@@ -106,3 +106,32 @@ Nothing is open at either level in the release runs; ``signoff/pending``
 is empty. The listed misses that stay are the project's own:
 ``flat-timing-selftest``'s stale case, and the four mutants that survive
 at the top (above).
+
+CI of the release records
+-------------------------
+
+``.ci/run`` in a fresh clone of commit 2ba112e (the last commit of the
+release records; its design, flow, constraints and scripts are those of
+35af187), with ``env -i HOME=<empty folder> PATH=/usr/local/bin:/usr/bin:/bin``,
+on a machine that had replaced the one of the runs above. It shared the
+machine with a clean ``make signoff`` of the same commit and took 1,122 s
+(18.7 minutes). From its log:
+
+.. code-block:: text
+
+   === top: lock, design, bench, mutants: pass (362 s)
+   === partition: lock, design, bench, mutants: pass (312 s)
+   === partition flow through global placement: pass (286 s)
+   === partition early sign-off: pass (52 s)
+   === top early sign-off: pass (63 s)
+   === floorplan and scan targets: pass (2 s)
+   === floorplan check fails on a bad input: pass (3 s)
+   === withdrawn shape: pass (1 s)
+   === withdrawn-shape check fails on a planted file: pass (0 s)
+   9 passed, 0 failed
+
+The mutant draws in CI name the same four survivors at the top (3, 16,
+29 and 100) and catch 90% and 95% at the partition by the top-level bench
+alone, as the release runs did.
+
+The tag ``v1.0`` marks commit 35af187, from which the release was built.

@@ -25,9 +25,10 @@ signed both off in 117.5 minutes; on that build, `signoff run --release`
 passed at both levels (`die-release-2`, 29 checks; `top-release-2`, 30
 checks) and `make handoff` made the hand-off set (`handoff-3`, 26 files;
 records `runs/make_signoff.rst`, `runs/release.rst`, `runs/handoff.rst`).
-The commits after 35af187 change only records, documents and this file.
-The tag `v1.0` marks the commit that records the release. Chip
-integration's notes are in `doc/integration.rst`.
+The tag `v1.0` marks commit 35af187. The commits after it change only
+records, documents and this file, and scripts that the release runs do not
+use (listed in `runs/release.rst`). Chip integration's notes are in
+`doc/integration.rst`.
 
 ## Status
 
@@ -43,8 +44,9 @@ database.
   `flat-timing` (12 sessions: func and shift at SS, TT and FF, flat and
   partition alone), `four-state-sim`, `scan-shift-sim` and
   `check-drop-sum` pass, and so do their self-tests but one case (Open).
-- CI: `.ci/run` in a fresh clone with an empty environment (see
-  `runs/README.rst` for the last run and its commit).
+- CI: `.ci/run` in a fresh clone of commit 2ba112e (the records of
+  release 1.0) with an empty environment passed, 9 of 9 steps, in 1,122 s
+  (`runs/release.rst`).
 
 ### Open
 
