@@ -136,8 +136,10 @@ flat-timing-placed:
 
 # Bad inputs, each in one flat session (func, slow): a missing partition
 # SPEF, a partition SPEF cut after its first net, an empty list of abutted
-# die ports, a clock of 300 ps, a slew limit of 100 ps, and a top SPEF
-# without the net from one die input's port buffer to its partition pin.
+# die ports, a clock of 300 ps, a slew limit of 100 ps, shift mode with
+# the clock gates' SE pins left at 1 (their registers then have no clock
+# arrival in OpenSTA), and a top SPEF without the net from one die input's
+# port buffer to its partition pin.
 # The empty list was a bad input only on the abutted floorplan; on the
 # revised one no die port is abutted, the case no longer fails, and it stays
 # in as a listed miss. The cut die-port net is the bad input that the
@@ -171,6 +173,7 @@ flat-timing-selftest:
 	$(call expect_failure,no abutted die ports listed,$(FLAT_SELFTEST)/no_abutted.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,clock of 300 ps,$(FLAT_SELFTEST)/tight.log,flat_timing: miss$(,) negative slack,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/tight_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,slew limit of 100 ps,$(FLAT_SELFTEST)/slew.log,pins over their slew limit,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_SDC=$(FLAT_SELFTEST)/slew_func.sdc sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
+	$(call expect_failure,shift mode with SE of the clock gates held at 1,$(FLAT_SELFTEST)/icg_se.log,without a clock arrival,$(flat_session) DBC_MODE=shift DBC_KEEP_ICG_SE=1 DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	$(call expect_failure,die-port net cut from the top SPEF,$(FLAT_SELFTEST)/cut_die_net.log,off the abutted die ports,$(flat_session) DBC_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)/SS.spef DBC_TOP_SPEF=$(FLAT_SELFTEST)/cut_die_net.spef DBC_ABUTTED_NETS=$(FLAT_SELFTEST)/no_abutted.txt sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl) || status=1; \
 	if [ $$status -eq 0 ]; then echo "flat-timing-selftest: PASS"; else echo "flat-timing-selftest: FAIL"; fi; \
 	exit $$status

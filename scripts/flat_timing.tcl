@@ -196,6 +196,48 @@ if {[regexp {Warning|Error|WARNING|ERROR} $messages]} {
   fail "$sdc does not read cleanly"
 }
 
+# OpenSTA passes no rising edge through an ICG cell whose SE pin is held at
+# 1, so in shift mode (test_mode at 1) the gated registers had no clock
+# arrival and none of their paths was timed: 8,640 of 14,007 at the top.
+# The clock arc of a gate is the same whether SE or ENA opens it, so the
+# shift sessions hold SE at 0 and leave ENA free: every gated register is
+# clocked, and the gates' enable checks come on top. DBC_KEEP_ICG_SE = 1
+# leaves the gates as the SDC holds them (self-test only).
+set icg_test_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend icg_test_pins [get_pins [get_full_name $cell]/SE]
+}
+if {$mode == "shift" && [llength $icg_test_pins] > 0 && \
+    !([info exists ::env(DBC_KEEP_ICG_SE)] && $::env(DBC_KEEP_ICG_SE) == 1)} {
+  set_case_analysis 0 $icg_test_pins
+  puts "flat_timing: [llength $icg_test_pins] clock gates, SE held at 0"
+} else {
+  puts "flat_timing: [llength $icg_test_pins] clock gates, SE as the SDC holds it"
+}
+
+# Every register of the clock must have a clock arrival, or its paths go untimed
+if {$::clock_tree_built} {
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    if {$clocks != "clk"} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || \
+        abs($early) > 1e6 || abs($late) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    lappend misses "[llength $unclocked] registers of clk without a clock arrival ([lrange $unclocked 0 2])"
+  }
+}
+
 # Slack over every path, then hold inside each partition
 proc slack_figures { side } {
   set worst [sta::worst_slack_cmd $side]
@@ -288,15 +330,19 @@ if {$::clock_tree_built} {
     foreach clock [get_property $pin clocks] {
       lappend clocks [get_name $clock]
     }
-    if {$clocks != "clk" || ![string is double -strict $early] || ![string is double -strict $late]} {
+    if {$clocks != "clk" || ![string is double -strict $early] || ![string is double -strict $late] || \
+        abs($early) > 1e6 || abs($late) > 1e6} {
       continue
     }
-    dict set sums $group [expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0} + ($early + $late) / 2.0]
+    set sum [expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0}]
+    dict set sums $group [expr {$sum + ($early + $late) / 2.0}]
     dict incr counts $group
   }
+  # Arrivals come in the session's time unit; the figure is printed in ps
+  set unit_ps [expr {[sta::unit_scale time] / 1e-12}]
   foreach group $groups {
     if {[dict exists $counts $group]} {
-      lappend lines [format "clock_arrival_$group %.1f" [expr {[dict get $sums $group] / [dict get $counts $group]}]]
+      lappend lines [format "clock_arrival_${group}_ps %.1f" [expr {$unit_ps * [dict get $sums $group] / [dict get $counts $group]}]]
     } else {
       lappend misses "no clocked register in $group"
     }
