@@ -266,7 +266,7 @@ from it before; flat hold at FF is +5.1 ps, on a top path.
 
 The figures file's mean clock arrivals (``clock_arrival_*``) are printed
 with one decimal in ns, so they show 0.1 or 0.2 and say little; this is a
-weakness of the script, not mended here.
+weakness of the script, not mended here (mended in 5445369, next section).
 
 ``make flat-timing-selftest`` (on ``top-signoff-17``'s files): FAIL, 5 of
 6 cases as expected. The new case, a top SPEF without the net from one die
@@ -274,3 +274,94 @@ input's port buffer to its partition pin (``die_port_net_u_die_port0_0``)
 and an empty abutted list, failed the session on that partly annotated
 driver, as it should. The case "no abutted die ports listed" stays in as a
 listed miss: on the revised floorplan it is no bad input.
+
+Shift sessions with the clock gates open (commit 5445369)
+---------------------------------------------------------
+
+Reading the figures file's clock arrivals after release 1.0 showed two
+faults in ``scripts/flat_timing.tcl``, both of them in what the release's
+flat timing left out, not in its slack figures:
+
+* The mean clock arrival added only the first register of each group (a
+  Tcl ``expr`` whose ternary swallowed the sum), so it printed about
+  0.2 ps. Summed over every register, the mean moved the slow-corner
+  value from 0.2 to 447.9 ps at the top.
+* In the ``shift`` sessions, 8,640 of the 14,007 registers of ``clk``
+  (every register behind a clock gate, in the partitions and at the top)
+  had no clock arrival: OpenSTA passes no rising edge through an ICG cell
+  whose SE pin the mode holds at 1 (``test_mode`` at 1), so their paths
+  were not timed there. Each level's own sign-off times them in shift mode
+  and passed; flat timing did not. The shift sessions now hold SE at 0 on
+  every clock gate (44 in the flat sessions, 11 in the partition's) and
+  leave ENA free: the gate's clock arc is the same, and its enable checks
+  come on top. Every session also fails now on a register of ``clk``
+  without a clock arrival, and the self-test has a seventh case, shift
+  mode with SE left at 1, which fails with "8640 registers of clk without
+  a clock arrival".
+
+``make flat-timing`` with the mended script on the files of the clean
+rebuild of 2ba112e (``runs/make_signoff.rst``; its sign-off netlists and
+parasitics equal ``top-signoff-18``'s and ``die-signoff-11``'s figure for
+figure): PASS in all 12 sessions, 578 s. The ``func`` rows are unchanged;
+in ``shift``, the flat slack is unchanged and hold inside the partition
+now equals ``func``'s (36.9, 23.2 and 11.0 ps, against 45.1, 27.0 and
+11.0 ps with the gated registers untimed):
+
+.. code-block:: text
+
+    scope     mode   corner  setup_wns    setup_tns   hold_wns     hold_tns  hold inside each partition (ps)
+    flat      func   slow         34.9          0.0       23.3          0.0  36.9 36.9 36.9 36.9
+    partition func   slow         28.2          0.0       36.9          0.0  36.9
+    flat      shift  slow       1128.2          0.0       23.3          0.0  36.9 36.9 36.9 36.9
+    partition shift  slow       7703.8          0.0       36.9          0.0  36.9
+    flat      func   typical      153.9          0.0       11.7          0.0  23.2 23.2 23.2 23.2
+    partition func   typical      129.1          0.0       23.2          0.0  23.2
+    flat      shift  typical     1337.2          0.0       11.7          0.0  23.2 23.2 23.2 23.2
+    partition shift  typical     7786.8          0.0       23.2          0.0  23.2
+    flat      func   fast        225.8          0.0        5.1          0.0  11.0 11.0 11.0 11.0
+    partition func   fast        163.7          0.0       11.0          0.0  11.0
+    flat      shift  fast       1452.4          0.0        5.1          0.0  11.0 11.0 11.0 11.0
+    partition shift  fast       7831.8          0.0       11.0          0.0  11.0
+
+Mean clock arrival at the registers (ps), from the ``func`` sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - corner
+     - top
+     - ``u_die_port0``
+     - ``u_die_port1``
+     - ``u_die_port2``
+     - ``u_die_port3``
+     - partition alone
+   * - slow
+     - 447.9
+     - 420.3
+     - 449.0
+     - 420.2
+     - 446.3
+     - 255.1
+   * - typical
+     - 330.4
+     - 314.7
+     - 346.6
+     - 314.6
+     - 344.0
+     - 189.3
+   * - fast
+     - 264.8
+     - 255.3
+     - 287.4
+     - 255.3
+     - 284.9
+     - 152.1
+
+The eastern partitions' registers arrive about 29 ps (slow) after the
+western ones on average; these are means over every register, not the
+port registers that the die budget reads.
+
+``make flat-timing-selftest`` with the mended script, on the same files:
+six of seven cases fail the check as they should, the new one among them;
+"no abutted die ports listed" stays the listed miss.

@@ -197,3 +197,56 @@ passed. From its log:
 
 ``die-release-2``, ``top-release-2`` and ``handoff-3`` ran on this build
 (record ``release`` and ``handoff``).
+
+Clean checkout of commit 2ba112e on a new machine
+-------------------------------------------------
+
+The machine of the runs above was replaced, and its build folders with
+it. A fresh clone of commit 2ba112e (the release records; design, flow,
+constraints and scripts as in 35af187), with ``build`` linked to an empty
+folder under ``/var/cache``, ran the same ``env -i ... make signoff`` from
+10:44 UTC at 8 threads. CI of the same commit ran beside it for its first
+19 minutes. It ended after 11,253 s (187.6 minutes) with the same verdicts
+(sign-off runs ``die-signoff-12`` and ``top-signoff-19``) and the same
+listed miss:
+
+.. code-block:: text
+
+    SIGNOFF PASS dbc_die_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dbc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-targets: PASS
+    check-targets-selftest: PASS
+    die port pins: PASS
+    flat-timing: PASS
+    selftest: FAIL  no abutted die ports listed: the bad input passed (build/flat/selftest/no_abutted.log)
+    flat-timing-selftest: FAIL
+    four-state-sim: PASS
+    four-state-sim-selftest: PASS, the planted netlists failed the check
+    scan-shift-sim: PASS
+    scan-shift-sim-selftest: PASS, both planted faults failed the check
+    check_drop_sum: PASS  VDD 1.4767 % over 2 levels (at most 2.0)
+    check_drop_sum: PASS  VSS 1.5826 % over 2 levels (at most 2.0)
+    check-drop-sum-selftest: PASS
+    make signoff: FAIL: flat-timing-selftest
+    make signoff exit 2 after 11253 s
+
+* Stage times: the partition to its three timing views in about 35
+  minutes (detailed route 1,235 s); the top to GDS in about 78 minutes
+  (detailed route 1,351 s, ECO rounds 1,192 s and 1,073 s); sign-off of
+  both levels and the project's checks about 75 minutes. This machine ran
+  each stage 1.3 to 2 times slower than the one before.
+* The results came out the same: ``runs/signoff.csv`` and the global
+  route's picture, both written by the run, are byte-identical to the
+  committed ones (``git status`` was clean after it), so every sign-off
+  figure of both levels equals those of ``die-release-2`` and
+  ``top-release-2``. The top's ECO rounds added 53 cells on 108 nets and
+  4 cells on 8 nets and ended at 0 router violations, as in
+  ``top-route-24``.
+* ``make handoff HANDOFF_RUN=handoff-4`` on this build (5 min 13 s): PASS,
+  26 files, with the same sizes as ``handoff-3``. The netlists, LEF views,
+  Liberty models and SDC files have the same checksums; the four SPEF files
+  and two GDS files differ, and both kinds carry the date they were written
+  (the SPEF ``*DATE`` line, the GDS library and structure dates); the
+  partition's GDS inside the top's was again the same on all 45 layers.
+  Its record was not kept in place of ``handoff-3``'s, which belongs to
+  release 1.0.

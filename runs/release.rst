@@ -135,3 +135,14 @@ The mutant draws in CI name the same four survivors at the top (3, 16,
 alone, as the release runs did.
 
 The tag ``v1.0`` marks commit 35af187, from which the release was built.
+
+After the release
+-----------------
+
+Commit 5445369 changes ``scripts/flat_timing.tcl`` and its self-test in
+``scripts/checks.mk``: the ``shift`` sessions had left the 8,640 registers
+behind clock gates unclocked, and the figures file's mean clock arrival
+added one register a group (``runs/flat_timing.rst``). On the rebuilt
+release the mended check passes in all 12 sessions. No design, constraint
+or flow file has changed since 35af187, so the release's databases and
+hand-off set stand.

@@ -736,3 +736,33 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - die 79,163
      - top_route; flow hold guard of 25 ps on cp and die inputs, ECO routes again on router violations (commit 8d79f7e): detailed route 0; ECO rounds 0 and 0 router violations; top_signoff: top-signoff-18 SIGNOFF PASS, 29 checks; hold +5.1 ps (FF), slew worst 301.8 ps, port skew 26.5 ps; flat timing PASS, 12 sessions
+   * - die-signoff-12
+     - partition
+     - sign-off
+     - +0.0282
+     - 
+     - 0
+     - 0
+     - 0
+     - die 12,159
+     - make_signoff; clean checkout of 2ba112e on a new machine (flow of 35af187): SIGNOFF PASS, 28 checks; figures equal die-release-2's
+   * - top-signoff-19
+     - top
+     - sign-off
+     - +0.0410
+     - 
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - make_signoff; the same clean checkout: SIGNOFF PASS, 29 checks; runs/signoff.csv byte-identical; ECO rounds 0 and 0 router violations; 187.6 min in all; handoff-4 with the same netlists, LEF, Liberty and SDC as handoff-3
+   * - flat-shift-gates
+     - flat
+     - sign-off
+     - +0.0349
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - flat_timing; commit 5445369 on top-signoff-19's files: shift sessions hold the clock gates' SE at 0 (8,640 registers were unclocked): PASS in 12 sessions, shift hold inside the partition 36.9 / 23.2 / 11.0 ps

@@ -25,9 +25,10 @@ signed both off in 117.5 minutes; on that build, `signoff run --release`
 passed at both levels (`die-release-2`, 29 checks; `top-release-2`, 30
 checks) and `make handoff` made the hand-off set (`handoff-3`, 26 files;
 records `runs/make_signoff.rst`, `runs/release.rst`, `runs/handoff.rst`).
-The tag `v1.0` marks commit 35af187. The commits after it change only
-records, documents and this file, and scripts that the release runs do not
-use (listed in `runs/release.rst`). Chip integration's notes are in
+The tag `v1.0` marks commit 35af187. The commits after it change
+records, documents and this file, and one project check: commit 5445369
+mends flat timing's shift sessions (Open, below). No design, constraint or
+flow file has changed since the release. Chip integration's notes are in
 `doc/integration.rst`.
 
 ## Status
@@ -44,19 +45,24 @@ database.
   `flat-timing` (12 sessions: func and shift at SS, TT and FF, flat and
   partition alone), `four-state-sim`, `scan-shift-sim` and
   `check-drop-sum` pass, and so do their self-tests but one case (Open).
+- Rebuilt on a new machine: `make signoff` from a clean checkout of
+  2ba112e (design, flow and scripts of 35af187) gave the same verdicts and
+  figures, byte-identical `runs/signoff.csv`, in 187.6 minutes; `make
+  handoff` on it gave the same netlists, LEF, Liberty and SDC files
+  (`runs/make_signoff.rst`).
 - CI: `.ci/run` in a fresh clone of commit 2ba112e (the records of
   release 1.0) with an empty environment passed, 9 of 9 steps, in 1,122 s
   (`runs/release.rst`).
 
 ### Open
 
-- `make flat-timing-selftest` fails one case of six: "no abutted die ports
-  listed" was a bad input on the abutted floorplan and is none on the
+- `make flat-timing-selftest` fails one case of seven: "no abutted die
+  ports listed" was a bad input on the abutted floorplan and is none on the
   revised one, where every die port has its own buffer and wire. It stays
   in as a listed miss, so `make signoff` ends with `FAIL:
-  flat-timing-selftest` although every sign-off and check passes. A sixth
-  case (a top SPEF without one die input's buffer-to-partition net) fails
-  the check as it should.
+  flat-timing-selftest` although every sign-off and check passes. The other
+  six cases, among them a top SPEF without one die input's
+  buffer-to-partition net, fail the check as they should.
 - Mutants: at the release draw, four survive the top-level bench at the
   partition (three in the send decoder's correction, and
   `spine_ack_valid` stuck at 1), which the partition's own bench reaches
@@ -64,8 +70,14 @@ database.
   pin reaches. Both lists, with reasons, are in `runs/release.rst` and
   `runs/README.rst`.
 - The hold at FF is +5.1 ps at the top, at the flow's margin of 5 ps.
-- Flat timing's figures file prints the mean clock arrivals in ns with one
-  decimal, so they say little; the timing figures are unaffected.
+- Release 1.0's flat timing left the registers behind clock gates
+  (8,640 of 14,007) unclocked in its `shift` sessions, an OpenSTA trait
+  with the gates' SE held at 1; each level's sign-off timed them in shift
+  mode. Commit 5445369, after the release, holds SE at 0 there and fails a
+  session on any unclocked register; on the rebuilt release its 12
+  sessions pass, with shift hold inside the partition at 36.9 / 23.2 /
+  11.0 ps (`runs/flat_timing.rst`). The same commit mends the figures
+  file's mean clock arrival, which had added only one register a group.
 - Every figure that rests on the SRAM views (timing through the macros,
   power, drop) is an estimate: the views are typical-only abstract models,
   derated by 10%.
