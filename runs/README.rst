@@ -145,9 +145,9 @@ Function
    * - CI (``make ci``) in a fresh clone
      - about 17 minutes; the first pass found the two faults fixed in the
        commit that follows it (a black-box netlist that OpenSTA could not
-       read, and a self-test that could not turn a firm macro). The last
-       run, of commit 2ba112e on a new machine: 9 of 9 steps passed in
-       1,122 s (``runs/release.rst``)
+       read, and a self-test that could not turn a firm macro). On a new
+       machine, 9 of 9 steps passed on commit 2ba112e in 1,122 s and on
+       aac3f34 in 1,034 s (``runs/release.rst``)
 
 Both mutant runs use the commands of ``make mutants``. ``mutants-freeze`` ran
 on the bench as it stood at the RTL freeze. ``mutants-port-bench`` added

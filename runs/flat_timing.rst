@@ -365,3 +365,8 @@ port registers that the die budget reads.
 ``make flat-timing-selftest`` with the mended script, on the same files:
 six of seven cases fail the check as they should, the new one among them;
 "no abutted die ports listed" stays the listed miss.
+
+Both were run again with the script as committed in 5445369 (whose last
+edit changed only the line that reports the gates): the same 12 rows in
+648 s, ``44 clock gates, SE held at 0`` in the flat shift sessions and
+``11`` in the partition's, and the same self-test result.

@@ -146,3 +146,6 @@ added one register a group (``runs/flat_timing.rst``). On the rebuilt
 release the mended check passes in all 12 sessions. No design, constraint
 or flow file has changed since 35af187, so the release's databases and
 hand-off set stand.
+
+CI of commit aac3f34 (the records of the rebuild and of 5445369), in a
+fresh clone with an empty environment: 9 of 9 steps passed in 1,034 s.

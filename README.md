@@ -50,9 +50,9 @@ database.
   figures, byte-identical `runs/signoff.csv`, in 187.6 minutes; `make
   handoff` on it gave the same netlists, LEF, Liberty and SDC files
   (`runs/make_signoff.rst`).
-- CI: `.ci/run` in a fresh clone of commit 2ba112e (the records of
-  release 1.0) with an empty environment passed, 9 of 9 steps, in 1,122 s
-  (`runs/release.rst`).
+- CI: `.ci/run` in a fresh clone with an empty environment passed, 9 of
+  9 steps, on commit 2ba112e (the records of release 1.0) in 1,122 s and
+  on commit aac3f34 in 1,034 s (`runs/release.rst`).
 
 ### Open
 
