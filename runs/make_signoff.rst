@@ -250,3 +250,35 @@ listed miss:
   partition's GDS inside the top's was again the same on all 45 layers.
   Its record was not kept in place of ``handoff-3``'s, which belongs to
   release 1.0.
+
+``make signoff`` of commit 29fcbaa on that build
+------------------------------------------------
+
+The same clone, moved on to commit 29fcbaa (the mended flat timing of
+5445369 and the records after it), ran the same ``env -i ... make signoff``
+from 14:58 UTC on the build folder of the rebuild above. Every flow stage
+of both levels read "is up to date", since no input's content had changed,
+so this run is sign-off of both levels and every project check at the final
+commit, not a rebuild from an empty folder. It ended after 4,783 s with the
+same verdicts and the same listed miss; ``git status`` was clean after it,
+so ``runs/signoff.csv`` came out byte-identical:
+
+.. code-block:: text
+
+    SIGNOFF PASS dbc_die_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dbc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-targets: PASS
+    check-targets-selftest: PASS
+    die port pins: PASS
+    flat-timing: PASS
+    selftest: FAIL  no abutted die ports listed: the bad input passed (build/flat/selftest/no_abutted.log)
+    flat-timing-selftest: FAIL
+    four-state-sim: PASS
+    four-state-sim-selftest: PASS, the planted netlists failed the check
+    scan-shift-sim: PASS
+    scan-shift-sim-selftest: PASS, both planted faults failed the check
+    check_drop_sum: PASS  VDD 1.4767 % over 2 levels (at most 2.0)
+    check_drop_sum: PASS  VSS 1.5826 % over 2 levels (at most 2.0)
+    check-drop-sum-selftest: PASS
+    make signoff: FAIL: flat-timing-selftest
+    make signoff exit 2 after 4783 s

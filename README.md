@@ -48,7 +48,9 @@ database.
 - Rebuilt on a new machine: `make signoff` from a clean checkout of
   2ba112e (design, flow and scripts of 35af187) gave the same verdicts and
   figures, byte-identical `runs/signoff.csv`, in 187.6 minutes; `make
-  handoff` on it gave the same netlists, LEF, Liberty and SDC files
+  handoff` on it gave the same netlists, LEF, Liberty and SDC files.
+  `make signoff` of commit 29fcbaa on that build (flow stages up to date)
+  gave the same verdicts and checks, with the mended flat timing
   (`runs/make_signoff.rst`).
 - CI: `.ci/run` in a fresh clone with an empty environment passed, 9 of
   9 steps, on commit 2ba112e (the records of release 1.0) in 1,122 s and
