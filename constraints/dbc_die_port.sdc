@@ -19,9 +19,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The replay buffer macros have only a typical timing view, so their delays take twice the margin.
+# The replay buffer macros have only a typical timing view, so their delays take twice the
+# margin and their own setup and hold checks take 10% more. A -cell_delay derate leaves a
+# check's value alone; -cell_check scales it, the early factor the hold check and the late
+# factor the setup check, so both factors are 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
 set_load 4 [all_outputs]

@@ -22,10 +22,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The ingest FIFO and epoch table macros have only a typical timing view, so their delays
-# take twice the margin.
+# take twice the margin and their own setup and hold checks take 10% more. A -cell_delay
+# derate leaves a check's value alone; -cell_check scales it, the early factor the hold
+# check and the late factor the setup check, so both factors are 1.10.
 set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -196,6 +196,17 @@ if {[regexp {Warning|Error|WARNING|ERROR} $messages]} {
   fail "$sdc does not read cleanly"
 }
 
+# The top's SDC derates only the top's own macros. In the flat session the
+# partitions' replay buffer macros take the derates that the partition's SDC
+# gives them: their delays 10% either way, their setup and hold checks 10% more.
+if {$scope == "flat"} {
+  set replay_macros [get_lib_cells */fakeram_256x64]
+  set_timing_derate -early 0.90 -cell_delay $replay_macros
+  set_timing_derate -late 1.10 -cell_delay $replay_macros
+  set_timing_derate -early 1.10 -cell_check $replay_macros
+  set_timing_derate -late 1.10 -cell_check $replay_macros
+}
+
 # OpenSTA passes no rising edge through an ICG cell whose SE pin is held at
 # 1, so in shift mode (test_mode at 1) the gated registers had no clock
 # arrival and none of their paths was timed: 8,640 of 14,007 at the top.
