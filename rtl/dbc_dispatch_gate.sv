@@ -3,6 +3,8 @@
 // when the epoch table is empty, and goes into the table otherwise. Each cycle we register
 // whether every die in slot 0's mask is satisfied, and grant slot 0 on that flag a cycle
 // later, so a granted draw is replaced by slot 1 with its flag computed in the same cycle.
+// Draws wait in the table while any number of versions is stamped, so a few per-die counts
+// over the waiting draws, oldest first, keep every comparison by sign short.
 module dbc_dispatch_gate
   import dbc_pkg::*;
 (
@@ -13,6 +15,7 @@ module dbc_dispatch_gate
   input  logic [DRAW_ID_W-1:0]            draw_id,
   input  logic [DIES-1:0]                 draw_dies,
   input  logic [VERSION_W-1:0]            draw_version,
+  input  logic [DIES-1:0]                 draw_live,
 
   input  logic                            table_head_valid,
   input  logic [DRAW_ID_W-1:0]            table_head_id,
@@ -50,14 +53,51 @@ module dbc_dispatch_gate
   logic                    fill_valid;
   logic [ENTRY_W-1:0]      fill_entry;
 
+  logic [DIES-1:0][5:0]          live_count;
+  logic [DIES-1:0][5:0]          passed_count;
+  logic [DIES-1:0][VERSION_W-1:0] live_newest;
+
   assign draw_entry = {draw_version, draw_dies, draw_id};
   assign table_entry = {table_head_version, table_head_dies, table_head_id};
 
+  // Waiting draws per die
+  // A draw stamped while die N still took the stream waits for it up to the draw's own
+  // version. One stamped after N was disabled waits up to L[N], which is frozen, so it is
+  // satisfied exactly when N has acknowledged L[N]. Enables are never set after the first
+  // stamp, so for each die the first kind are the oldest draws: live_count counts them.
+  // passed_count counts the oldest of them that N has acknowledged. It takes all of them
+  // whenever N's acknowledgment reaches the newest one's version, and that happens before
+  // the acknowledgment can pass any uncounted draw by 32,768, since at most 31 draws follow
+  // a waiting one and each is stamped within the die's 340 versions in flight of the last.
+  for (genvar n = 0; n < DIES; n++) begin : g_count
+    logic live_take;
+    logic passed_take;
+    logic all_passed;
+
+    assign live_take = grant & (live_count[n] != '0);
+    assign passed_take = grant & (passed_count[n] != '0);
+    assign all_passed = ~version_before(ack_version[n], live_newest[n]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live_count[n] <= '0;
+        passed_count[n] <= '0;
+        live_newest[n] <= '0;
+      end else begin
+        live_count[n] <= live_count[n] - 6'(live_take) + 6'(draw_valid & draw_live[n]);
+        passed_count[n] <= all_passed ? live_count[n] - 6'(live_take)
+                                      : passed_count[n] - 6'(passed_take);
+        if (draw_valid && draw_live[n]) begin
+          live_newest[n] <= draw_version;
+        end
+      end
+    end
+  end
+
   // Per-die comparison
-  // A die is satisfied once it has acknowledged the draw's version or the last version
-  // stamped for it. The second term also covers a disabled die whose stream is complete,
-  // and a die never enabled, whose last version and acknowledgment both stay 0, without
-  // comparing the draw's version across the wrap.
+  // The acknowledgment is compared by sign with the draw's version only for a draw that
+  // waits up to its version and that the counts don't already clear. Equality with the
+  // last version stamped for the die clears a draw of either kind, and a die never enabled.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic [VERSION_W-1:0] version;
     logic [DIES-1:0]      dies;
@@ -67,9 +107,14 @@ module dbc_dispatch_gate
     assign dies = slot_entry[s][DRAW_ID_W +: DIES];
 
     for (genvar n = 0; n < DIES; n++) begin : g_die
+      logic live;
+      logic passed;
+
+      assign live = live_count[n] > 6'(s);
+      assign passed = passed_count[n] > 6'(s);
       assign die_satisfied[n] = ~dies[n]
-                              | ~version_before(ack_version[n], version)
-                              | ~version_before(ack_version[n], last_die_version[n]);
+                              | (ack_version[n] == last_die_version[n])
+                              | (live & (passed | ~version_before(ack_version[n], version)));
     end
 
     assign slot_ready[s] = &die_satisfied;

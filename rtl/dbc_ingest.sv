@@ -7,6 +7,7 @@ module dbc_ingest
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             ready_rst_n,
 
   input  logic                             cp_wr_valid,
   output logic                             cp_wr_ready,
@@ -143,9 +144,15 @@ module dbc_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_count <= '0;
-      cp_wr_ready <= 1'b0;
     end else begin
       write_count <= write_accept ? write_next_if_accept : write_next_if_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      cp_wr_ready <= 1'b0;
+    end else begin
       cp_wr_ready <= write_accept ? write_ready_if_accept : write_ready_if_idle;
     end
   end
@@ -158,9 +165,15 @@ module dbc_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draw_count <= '0;
-      cp_draw_ready <= 1'b0;
     end else begin
       draw_count <= draw_base + {5'd0, draw_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      cp_draw_ready <= 1'b0;
+    end else begin
       cp_draw_ready <= draw_accept ? draw_ready_if_accept : draw_ready_if_idle;
     end
   end

@@ -12,6 +12,7 @@ module dbc_reset_ctrl
   input  logic            presetn,
   input  logic            test_mode,
   output logic            core_rst_n,
+  output logic            ready_rst_n,
   output logic [DIES-1:0] die_port_rst_n,
   output logic            apb_rst_n,
   output logic            apb_core_rst_n
@@ -51,6 +52,11 @@ module dbc_reset_ctrl
   end
 
   assign core_rst_n = test_mode ? rst_n : top_match;
+
+  // The port ready flags enter reset one edge ahead of the core, so that no transfer is
+  // accepted at the edge where the registers behind them take their reset values, and
+  // leave it with the core.
+  assign ready_rst_n = test_mode ? rst_n : top_distribution & top_match;
   assign die_port_rst_n = test_mode ? {DIES{rst_n}} : die_port_distribution;
 
   // APB reset

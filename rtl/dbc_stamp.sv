@@ -2,7 +2,8 @@
 // A write from the filter stage takes the next version and the die enables in force, and
 // leaves this stage as a protected word. We keep the next version in its own register so
 // that the encoder never waits for the increment. A draw records the version counter after
-// this stage's write, which orders a write and a draw accepted together write first.
+// this stage's write, which orders a write and a draw accepted together write first, and for
+// each die whether that version was stamped for it, which tells the gate what to wait for.
 module dbc_stamp
   import dbc_pkg::*;
 (
@@ -25,6 +26,7 @@ module dbc_stamp
   output logic [DRAW_ID_W-1:0]            draw_id,
   output logic [DIES-1:0]                 draw_dies,
   output logic [VERSION_W-1:0]            draw_version,
+  output logic [DIES-1:0]                 draw_live,
 
   output logic                            stamp_now,
   output logic                            stamped,
@@ -33,6 +35,7 @@ module dbc_stamp
 );
 
   logic [VERSION_W-1:0] next_version;
+  logic [DIES-1:0]      last_live;
 
   assign stamp_now = filtered_valid;
 
@@ -43,7 +46,9 @@ module dbc_stamp
       last_version <= '0;
       stamped <= 1'b0;
       last_die_version <= '0;
+      last_live <= '1;
     end else if (filtered_valid) begin
+      last_live <= die_enable;
       next_version <= next_version + VERSION_W'(1);
       last_version <= next_version;
       stamped <= 1'b1;
@@ -82,6 +87,7 @@ module dbc_stamp
     draw_id <= filtered_draw_id;
     draw_dies <= filtered_draw_dies;
     draw_version <= filtered_valid ? next_version : last_version;
+    draw_live <= filtered_valid ? die_enable : last_live;
   end
 
 endmodule

@@ -77,6 +77,7 @@ module dbc_top
 
   // Resets
   logic                           core_rst_n;
+  logic                           ready_rst_n;
   logic [DIES-1:0]                die_port_rst_n;
   logic                           apb_rst_n;
   logic                           apb_core_rst_n;
@@ -98,6 +99,7 @@ module dbc_top
   logic [DRAW_ID_W-1:0]           draw_id;
   logic [DIES-1:0]                draw_dies;
   logic [VERSION_W-1:0]           draw_version;
+  logic [DIES-1:0]                draw_live;
   logic                           stamp_now;
   logic                           stamped;
   logic [VERSION_W-1:0]           last_version;
@@ -154,6 +156,7 @@ module dbc_top
     .presetn        (presetn),
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
+    .ready_rst_n    (ready_rst_n),
     .die_port_rst_n (die_port_rst_n),
     .apb_rst_n      (apb_rst_n),
     .apb_core_rst_n (apb_core_rst_n)
@@ -162,6 +165,7 @@ module dbc_top
   dbc_ingest u_ingest (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .ready_rst_n         (ready_rst_n),
     .cp_wr_valid         (cp_wr_valid),
     .cp_wr_ready         (cp_wr_ready),
     .cp_wr_data          (cp_wr_data),
@@ -203,6 +207,7 @@ module dbc_top
     .draw_id             (draw_id),
     .draw_dies           (draw_dies),
     .draw_version        (draw_version),
+    .draw_live           (draw_live),
     .stamp_now           (stamp_now),
     .stamped             (stamped),
     .last_version        (last_version),
@@ -267,6 +272,7 @@ module dbc_top
     .draw_id            (draw_id),
     .draw_dies          (draw_dies),
     .draw_version       (draw_version),
+    .draw_live          (draw_live),
     .table_head_valid   (table_head_valid),
     .table_head_id      (table_head_id),
     .table_head_dies    (table_head_dies),
