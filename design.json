@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=nak", "+test=backpressure", "+test=errors", "+test=enables", "+test=core_reset", "+test=apb_reset", "+test=wrap", "+test=apb_access", "+test=test_mode", "+test=apb_read_reset"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=nak", "+test=backpressure", "+test=errors", "+test=enables", "+test=core_reset", "+test=apb_reset", "+test=wrap", "+test=apb_access", "+test=test_mode", "+test=gate"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dbc_ref_model.sv",

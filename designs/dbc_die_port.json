@@ -64,7 +64,7 @@
       "+test=wrap",
       "+test=apb_access",
       "+test=test_mode",
-      "+test=apb_read_reset"
+      "+test=gate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,9 +59,12 @@ package dbc_bench_pkg;
     int max_cycles = 0;
     bit stopped = 0;
 
-    // Core reset, as clk edge counts: edge k after a change is cycle == change + k
+    // Core reset, as clk edge counts: edge k after a change is cycle == change + k. The
+    // entry edge is the first that samples rst_n low at its pin.
     int fall_cycle = 0;
     int rise_cycle = 0;
+    int entry_cycle = 1;
+    real last_rise_ns = 0.0;
 
     // APB reset, as pclk edge counts
     int pclk_count = 0;
@@ -71,7 +74,8 @@ package dbc_bench_pkg;
     // Release edges in force, which test mode shortens
     int first_counted_edge = FIRST_COUNTED_EDGE;
     int first_accept_edge = FIRST_ACCEPT_EDGE;
-    int reset_quiet_edge = RESET_QUIET_EDGE;
+    int entry_ready_edge = ENTRY_READY_EDGE;
+    int entry_quiet_edge = ENTRY_QUIET_EDGE;
 
     // Die ports
     typedef struct {
@@ -153,6 +157,7 @@ package dbc_bench_pkg;
     int draws_accepted = 0;
     int last_write_edge = -10;
     int last_draw_edge = -10;
+    bit offer_in_reset = 0;
 
     // Errors
     function void fail(string text);
@@ -181,6 +186,7 @@ package dbc_bench_pkg;
         return;
       end
       cycle = cycle + 1;
+      last_rise_ns = $realtime;
       monitor();
       if (cycle > max_cycles) begin
         fail($sformatf("watchdog: %0d edges", max_cycles));
@@ -194,8 +200,8 @@ package dbc_bench_pkg;
 
       // Core reset and release
       if (!bus.rst_n || after_rise <= first_counted_edge) begin
-        if (cycle - fall_cycle >= reset_quiet_edge) begin
-          check_quiet();
+        if (cycle - entry_cycle >= entry_ready_edge) begin
+          check_quiet(cycle - entry_cycle);
         end
         if (bus.rst_n && after_rise == first_counted_edge) begin
           sample_returns();
@@ -224,17 +230,20 @@ package dbc_bench_pkg;
       check_fill();
     endfunction
 
-    function void check_quiet();
-      for (int n = 0; n < DIES; n++) begin
-        if (sampled.tx_valid[n] !== 1'b0) begin
-          fail($sformatf("die %0d valid during core reset", n));
+    function void check_quiet(int since);
+      if (since >= entry_quiet_edge) begin
+        for (int n = 0; n < DIES; n++) begin
+          if (sampled.tx_valid[n] !== 1'b0) begin
+            fail($sformatf("die %0d valid during core reset, edge %0d after rst_n was sampled low", n, since));
+          end
+        end
+        if (sampled.disp_grant_valid !== 1'b0) begin
+          fail($sformatf("grant during core reset, edge %0d after rst_n was sampled low", since));
         end
       end
-      if (sampled.disp_grant_valid !== 1'b0) begin
-        fail("grant during core reset");
-      end
       if (sampled.cp_wr_ready !== 1'b0 || sampled.cp_draw_ready !== 1'b0) begin
-        fail($sformatf("ready during core reset (write %b, draw %b)", sampled.cp_wr_ready, sampled.cp_draw_ready));
+        fail($sformatf("ready during core reset, edge %0d after rst_n was sampled low (write ready %b valid %b, draw ready %b valid %b)",
+                       since, sampled.cp_wr_ready, bus.cp_wr_valid, sampled.cp_draw_ready, bus.cp_draw_valid));
       end
     endfunction
 
@@ -668,7 +677,7 @@ package dbc_bench_pkg;
       logic [15:0] address;
       draw_request_t request;
       bit head_waits;
-      if (!bus.rst_n) begin
+      if (!bus.rst_n && !offer_in_reset) begin
         write_offered = 0;
         draw_offered = 0;
         bus.cp_wr_valid = 1'b0;
@@ -922,9 +931,15 @@ package dbc_bench_pkg;
       stop_ingest_window("core reset");
     endfunction
 
+    // The last clk edge before a level written to bus.rst_n now reaches the pin
+    function int edge_before_pin();
+      return ($realtime - last_rise_ns < bus.reset_phase * bus.clk_period_ns) ? cycle : cycle + 1;
+    endfunction
+
     task core_reset_assert();
       bus.rst_n = 1'b0;
       fall_cycle = cycle;
+      entry_cycle = edge_before_pin() + 1;
       for (int n = 0; n < DIES; n++) begin
         die_model[n].halt();
       end
@@ -932,10 +947,10 @@ package dbc_bench_pkg;
     endtask
 
     task core_reset_release(int extra_credit_edges);
+      rise_cycle = edge_before_pin();
       for (int n = 0; n < DIES; n++) begin
-        die_model[n].start(cycle + first_accept_edge + random_between(0, extra_credit_edges));
+        die_model[n].start(rise_cycle + first_accept_edge + random_between(0, extra_credit_edges));
       end
-      rise_cycle = cycle;
       bus.rst_n = 1'b1;
     endtask
 
@@ -2012,7 +2027,56 @@ package dbc_bench_pkg;
       die_model[0].hold_credits = 0;
       wait_traffic();
       drain();
+
+      // Reset entry at several points of the clk period, and release at others
+      reset_entry(0.10, 0.60);
+      reset_entry(0.35, 0.97);
+      reset_entry(0.60, 0.10);
+      reset_entry(0.97, 0.35);
       end_run(0, 0);
+    endtask
+
+    // Dies enabled and one window over every address
+    task configure_one_window(logic [3:0] dies);
+      config_write(REG_DIE_ENABLE, {28'b0, dies});
+      config_write(window_base_address(0), 32'h0000);
+      config_write(window_limit_address(0), 32'hFFFF);
+      config_write(REG_WINDOW_ENABLE, 32'h1);
+    endtask
+
+    // Core reset with a write and a draw offered at every edge. rst_n reaches its pin at
+    // fall_phase of the clk period and rises at rise_phase. Transfers taken before the ready
+    // edge are lost in the reset, so the model does not follow them, and the offers stay up
+    // through the reset, so the first accepting edge after the release takes a write and a draw.
+    task reset_entry(real fall_phase, real rise_phase);
+      configure_one_window(4'hF);
+      traffic(2000, 100, 100, 2000, 100, 0, 4'hF);
+      bus.reset_phase = fall_phase;
+      step(random_between(60, 90));
+
+      offer_in_reset = 1;
+      core_reset_assert();
+      write_script.push_back(16'($urandom()));
+      script_draw(4'hF);
+      while (cycle - fall_cycle < 80) begin
+        step(1);
+      end
+
+      bus.reset_phase = rise_phase;
+      step(1);
+      core_reset_release(2);
+      while (cycle < rise_cycle + first_accept_edge) begin
+        step(1);
+      end
+      if (last_write_edge != rise_cycle + first_accept_edge || last_draw_edge != rise_cycle + first_accept_edge) begin
+        fail($sformatf("reset at phases %0.2f and %0.2f: first write at %0d and draw at %0d, expected edge %0d after the release",
+                       fall_phase, rise_phase, last_write_edge - rise_cycle, last_draw_edge - rise_cycle,
+                       first_accept_edge));
+      end
+      offer_in_reset = 0;
+      bus.reset_phase = 0.75;
+      step(1);
+      drain();
     endtask
 
     // APB reset alone in traffic with draws waiting
@@ -2061,12 +2125,80 @@ package dbc_bench_pkg;
         apb_check(window_limit_address(w));
       end
 
+      // presetn falls while the slave holds a response: a write, a read and an unmapped access
+      apb_reset_in_response(1'b1, window_base_address(3), 2);
+      apb_reset_in_response(1'b0, REG_WINDOW_ENABLE, 3);
+      apb_reset_in_response(1'b1, 12'h100, 6);
+
       // Window change in traffic after the reset
       config_write(window_limit_address(1), 32'hB0FF);
       wait_traffic();
       drain();
       check_registers();
       end_run(0, 0);
+    endtask
+
+    // presetn falls in a cycle in which the slave holds apb_pready high. The master is reset
+    // with it and drops psel and penable at once, while the slave sees its own reset only two
+    // pclk edges later. Window 3 is disabled, so its base can change under traffic.
+    task apb_reset_in_response(bit write, logic [11:0] address, int low_cycles);
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit expected_error;
+      int waited;
+      while (apb_busy) begin
+        @(posedge bus.pclk);
+        #1.0;
+      end
+      apb_busy = 1;
+      value = $urandom();
+      @(posedge bus.pclk);
+      #1.0;
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = write;
+      bus.apb_paddr = address;
+      bus.apb_pwdata = value;
+      @(posedge bus.pclk);
+      #1.0;
+      bus.apb_penable = 1'b1;
+
+      // apb_pready is read just after the edge that raises it, before the master's inputs
+      // for the next edge reach the pins. An unmapped address has it high from the setup edge.
+      waited = 0;
+      while (bus.apb_pready !== 1'b1 && waited <= 200) begin
+        @(posedge bus.pclk);
+        #1.0;
+        waited++;
+      end
+      expected = ref_model.read_register(address, expected_error);
+      if (waited > 200) begin
+        fail($sformatf("APB access to %h never ended", address));
+      end else if (bus.apb_pslverr !== expected_error) begin
+        fail($sformatf("APB %s of %h ended with pslverr %b", write ? "write" : "read", address, bus.apb_pslverr));
+      end else if (!write && !expected_error && bus.apb_prdata !== expected) begin
+        fail($sformatf("APB read of %h gave %h, expected %h", address, bus.apb_prdata, expected));
+      end
+      if (write && !expected_error) begin
+        ref_model.write_register(address, value);
+      end
+
+      bus.presetn = 1'b0;
+      apb_fall_pclk = pclk_count;
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = 1'b0;
+      repeat (low_cycles) @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b1;
+      apb_rise_pclk = pclk_count;
+      apb_busy = 0;
+
+      // A write in the first cycle after presetn rises, and its read back
+      value = $urandom();
+      apb_write(window_base_address(3), value, 0, 1);
+      ref_model.write_register(window_base_address(3), value);
+      apb_check(window_base_address(3));
     endtask
 
     // Versions wrap past 65,535; disabled and never-enabled dies across half the version space
@@ -2117,6 +2249,102 @@ package dbc_bench_pkg;
       drain();
       config_write(REG_ERR_INJECT, 32'h0);
       check_registers();
+      end_run(0, 0);
+    endtask
+
+    // Dies 0 and 1 take versions 1 to 10 at one write per edge. Die 0 holds its
+    // acknowledgment and die 1 acknowledges each version at once. Die 0 is then disabled,
+    // so its last stamped version is 10.
+    task gate_start();
+      prompt_dies(0, 1);
+      die_model[0].hold_acks = 1;
+      configure_one_window(4'b0011);
+      repeat (10) begin
+        script_write();
+      end
+      wait_traffic();
+      wait_newest(0, 10);
+      wait_newest(1, 10);
+      while (ref_model.acked[1] < 10) begin
+        step(1);
+      end
+      config_write(REG_DIE_ENABLE, 32'h2);
+      if (ref_model.last_stamp[0] != 10 || ref_model.acked[0] != 0) begin
+        fail($sformatf("bench: die 0 stopped at %0d with %0d acknowledged", ref_model.last_stamp[0], ref_model.acked[0]));
+      end
+    endtask
+
+    // A draw for both dies after more than half the version space has gone to die 1 alone.
+    // It needs die 0's version 10, which lies 33,000 versions behind the draw's.
+    task gate_disabled_stall();
+      gate_start();
+      traffic(33000, 100, 100, 0, 0, 0, 4'hF);
+      wait_traffic();
+      script_draw(4'b0011);
+      while (draw_offered || draw_script.size() > 0) begin
+        step(1);
+      end
+      if (ref_model.draws.size() != 1 || ref_model.draws[0].version != 33010) begin
+        fail("bench: the draw did not record version 33010");
+      end
+
+      // Granted only once die 0 acknowledges 10
+      step(300);
+      die_model[0].hold_acks = 0;
+      drain();
+    endtask
+
+    // Draws wait behind die 0 while die 1 takes over half the version space. Once die 0
+    // acknowledges, every waiting draw must be granted while writes still flow.
+    task gate_long_wait();
+      int release_edge;
+      int limit;
+      gate_start();
+      repeat (2) begin
+        script_draw(4'b0001);
+      end
+      repeat (6) begin
+        script_draw(4'b0010);
+      end
+      traffic(36000, 100, 100, 0, 0, 0, 4'hF);
+      wait_newest(1, 34010, 60000);
+      if (ref_model.draws.size() != 8) begin
+        fail($sformatf("%0d draws waiting before die 0 acknowledged, expected 8", ref_model.draws.size()));
+      end
+
+      // The acknowledgment reaches the pins within two edges, and each grant may then take the bound
+      release_edge = cycle;
+      limit = 2 + 8 * (GRANT_BOUND + 1);
+      die_model[0].hold_acks = 0;
+      while (ref_model.draws.size() > 0 && cycle - release_edge < limit) begin
+        step(1);
+      end
+      if (ref_model.draws.size() > 0) begin
+        fail($sformatf("%0d draws not granted %0d edges after die 0 was released, with die 1 at version %0d",
+                       ref_model.draws.size(), limit, port_newest[1]));
+      end
+      if (write_budget == 0) begin
+        fail("bench: the writes ended before the grants");
+      end
+      wait_traffic();
+      drain();
+    endtask
+
+    // Each gate case from its own core reset
+    task test_gate(bit stall, bit long_wait);
+      power_on();
+      if (stall) begin
+        gate_disabled_stall();
+      end
+      if (stall && long_wait) begin
+        core_reset_assert();
+        step(80);
+        core_reset_release(0);
+        step(60);
+      end
+      if (long_wait) begin
+        gate_long_wait();
+      end
       end_run(0, 0);
     endtask
 
@@ -2270,6 +2498,12 @@ package dbc_bench_pkg;
         apb_meets_core_reset(offsets[i], (i % 2) == 1);
       end
 
+      // Reads whose clk side is done, or nearly, when rst_n falls. Each must end with
+      // pslverr or return the value that it read.
+      for (int offset = 2; offset <= 26; offset += 4) begin
+        apb_meets_core_reset(real'(offset), 0);
+      end
+
       configure(4'b0111);
       traffic(800, 80, 95, 80, 10, 20, 4'hF);
       step(100);
@@ -2293,17 +2527,6 @@ package dbc_bench_pkg;
       end_run(0, 0);
     endtask
 
-    // Reads whose clk side is done, or nearly, when rst_n falls. Each must end with pslverr
-    // or return the value that it read.
-    task test_apb_read_reset();
-      power_on();
-      prompt_dies(4, 1);
-      for (int offset = 2; offset <= 26; offset += 4) begin
-        apb_meets_core_reset(real'(offset), 0);
-      end
-      end_run(0, 0);
-    endtask
-
     // Test mode with scan shift off. Every reset stage is bypassed, so the core leaves reset
     // at edge 1 and the APB side sees rst_n directly. Test mode also opens the clock gates,
     // so the elastic-buffer entries load the spine at every edge and no delta is written here.
@@ -2313,7 +2536,8 @@ package dbc_bench_pkg;
       bus.test_mode = 1'b1;
       first_counted_edge = TEST_FIRST_COUNTED_EDGE;
       first_accept_edge = TEST_FIRST_ACCEPT_EDGE;
-      reset_quiet_edge = TEST_RESET_QUIET_EDGE;
+      entry_ready_edge = TEST_ENTRY_READY_EDGE;
+      entry_quiet_edge = TEST_ENTRY_QUIET_EDGE;
       power_on();
       prompt_dies(4, 1);
       config_write(REG_DIE_ENABLE, 32'hF);
@@ -2383,7 +2607,8 @@ package dbc_bench_pkg;
       bus.test_mode = 1'b0;
       first_counted_edge = FIRST_COUNTED_EDGE;
       first_accept_edge = FIRST_ACCEPT_EDGE;
-      reset_quiet_edge = RESET_QUIET_EDGE;
+      entry_ready_edge = ENTRY_READY_EDGE;
+      entry_quiet_edge = ENTRY_QUIET_EDGE;
       step(80);
       @(posedge bus.pclk);
       #2.0;
@@ -2456,7 +2681,7 @@ package dbc_bench_pkg;
           test_enables();
         end
         "core_reset": begin
-          max_cycles = 12000;
+          max_cycles = 15000;
           test_core_reset();
         end
         "apb_reset": begin
@@ -2468,12 +2693,20 @@ package dbc_bench_pkg;
           test_wrap();
         end
         "apb_access": begin
-          max_cycles = 15000;
+          max_cycles = 22000;
           test_apb_access();
         end
-        "apb_read_reset": begin
-          max_cycles = 12000;
-          test_apb_read_reset();
+        "gate": begin
+          max_cycles = 160000;
+          test_gate(1, 1);
+        end
+        "gate_disabled_stall": begin
+          max_cycles = 80000;
+          test_gate(1, 0);
+        end
+        "gate_long_wait": begin
+          max_cycles = 80000;
+          test_gate(0, 1);
         end
         "test_mode": begin
           max_cycles = 8000;

@@ -48,11 +48,15 @@ module dbc_tb;
 
   // The bench writes its inputs through a virtual interface, and Verilator can miss such a
   // write in the continuous logic of a netlist. This module copies them to the pins after
-  // every bench write: clk inputs at three quarters of the period, APB inputs 4 ns after
-  // the pclk edge.
+  // every bench write: clk inputs at three quarters of the period, rst_n at the phase that
+  // the bench sets, APB inputs 4 ns after the pclk edge.
+  always @(posedge clk) begin
+    #(bus.reset_phase * bus.clk_period_ns);
+    rst_n = bus.rst_n;
+  end
+
   always @(posedge clk) begin
     #(0.75 * bus.clk_period_ns);
-    rst_n = bus.rst_n;
     test_mode = bus.test_mode;
     cp_wr_valid = bus.cp_wr_valid;
     cp_wr_data = bus.cp_wr_data;

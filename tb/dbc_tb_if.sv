@@ -14,6 +14,11 @@ interface dbc_tb_if (
   // clk period in force; a run may slow clk down for a while
   real clk_period_ns = 0.943;
 
+  // Where in the clk period rst_n reaches its pin, as a fraction after the rising edge. Keep
+  // it off 0.5: a copy that landed on the falling edge stopped Verilator from running the
+  // bench's falling-edge process from then on.
+  real reset_phase = 0.75;
+
   // Command processor and dispatch
   logic cp_wr_valid = 1'b0;
   logic cp_wr_ready;

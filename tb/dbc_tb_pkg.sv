@@ -32,14 +32,17 @@ package dbc_tb_pkg;
   localparam int FIRST_COUNTED_EDGE = 5;
   localparam int FIRST_ACCEPT_EDGE = 6;
 
-  // Outputs are checked low from this edge after rst_n falls
-  localparam int RESET_QUIET_EDGE = 8;
+  // Core reset entry, in edges after the first edge that samples rst_n low: both readies
+  // are low from the ready edge on, and the die and grant valids from the quiet edge
+  localparam int ENTRY_READY_EDGE = 4;
+  localparam int ENTRY_QUIET_EDGE = 5;
 
-  // Test mode bypasses every reset stage, so the core leaves reset at edge 1. The quiet
-  // edge has one edge of margin because test_mode reaches its pin with the other inputs.
+  // Test mode bypasses every reset stage, so the core leaves reset at edge 1. The entry
+  // edges have one edge of margin because test_mode reaches its pin with the other inputs.
   localparam int TEST_FIRST_COUNTED_EDGE = 1;
   localparam int TEST_FIRST_ACCEPT_EDGE = 2;
-  localparam int TEST_RESET_QUIET_EDGE = 3;
+  localparam int TEST_ENTRY_READY_EDGE = 2;
+  localparam int TEST_ENTRY_QUIET_EDGE = 2;
 
   // Register map
   localparam logic [11:0] REG_DIE_ENABLE = 12'h000;
