@@ -89,8 +89,9 @@ routed top (clock latency and skew) will be in ``runs/signoff/dbc_top.txt``.
 
 The constraints give both clocks 30 ps of setup and 8 ps of hold uncertainty
 in both modes, and 5% on-chip variation. The register files and the
-partitions' replay macros have typical-only timing views, which take 10% more,
-so every timing figure through them is an estimate. The crossing between
+partitions' replay macros have typical-only timing views. Their delays and
+their own setup and hold checks take 10% more, and every timing figure through
+them is an estimate. The crossing between
 ``clk`` and ``pclk`` is a request and acknowledge handshake inside the block,
 bounded by its own constraints, and needs nothing at the chip level.
 
@@ -101,7 +102,8 @@ Resets
 pins. Each is synchronized inside the block, so the chip can drive them from
 any source, and the constraints bound their wires at 2 ns with no hold check.
 ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk`` cycles
-with both clocks running.
+with both clocks running, and ``presetn`` for at least two ``pclk`` cycles with
+``pclk`` running.
 
 Counting edge 1 as the first ``clk`` edge after ``rst_n`` rises, the top and
 all four partitions leave reset together at edge 5, or at edge 6 when the rise
@@ -113,8 +115,9 @@ or return at edge 4 or earlier is ignored. After a core reset, software sets
 first delta has been stamped has no effect until the next core reset.
 
 ``presetn`` resets only the APB slave and the ``pclk`` side of the crossing.
-The slave leaves reset at the third ``pclk`` edge after ``presetn`` rises, and
-``apb_pready`` is low until then. An APB access that meets a core reset ends
+The slave enters reset at the second ``pclk`` edge after the first edge that
+samples ``presetn`` low, leaves it at the third edge after ``presetn`` rises,
+and holds ``apb_pready`` low in between. An APB access that meets a core reset ends
 with ``apb_pslverr`` and has no effect. The Dampel-DBC interface document
 gives the full rules in section Reset and clocking.
 

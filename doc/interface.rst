@@ -111,7 +111,7 @@ group, which is static in functional mode.
    * - ``pclk``
      - in
      - 1
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk`` at any frequency ratio; it may stop between APB accesses but must run while ``rst_n`` is low
    * - ``presetn``
      - in
      - 1
@@ -147,7 +147,7 @@ group, which is static in functional mode.
    * - ``test_mode``
      - in
      - 1
-     - test mode, 0 in functional mode; bypasses the reset synchronizers
+     - test mode, 0 in functional mode; bypasses the reset synchronizers, so every flip-flop leaves reset at the first edge of its clock after its reset pin rises
    * - ``scan_in``
      - in
      - 18
@@ -256,13 +256,19 @@ After a core reset:
   at edge 5 (6) and later are counted.
 * A die resets its link state with ``rst_n`` and must not return its first
   credit before edge 6. It may return its whole buffer depth from then on.
-* ``dieN_tx_valid``, ``disp_grant_valid`` and ``spine_credit`` are low from the
-  edge after ``rst_n`` is sampled low by the core until the core leaves reset.
+Entry into reset runs through the same stages. Let F be the edge at which the
+synchronizer's first stage captures ``rst_n`` low, the first edge after it falls
+or the next one if it falls inside the setup window. Every core flip-flop takes
+its reset value at edge F + 4. ``dieN_tx_valid``, ``disp_grant_valid`` and
+``spine_credit`` can be high up to that edge and are low after it until the core
+leaves reset. ``cp_wr_ready`` and ``cp_draw_ready`` are low at edge F + 4 and
+after it, so nothing is accepted into registers that are being reset. Writes,
+draws and deltas taken before are discarded.
 
-``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk`` cycles. A
-core reset alone clears the top's core logic, the configuration registers
-(windows, die enables, error counters, error injection) and all four
-partitions. Deltas, draws and APB handshakes in flight are discarded, and the
+``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk`` cycles with
+both clocks running. A core reset alone clears the top's core logic, the
+configuration registers (windows, die enables, error counters, error injection)
+and all four partitions. Deltas, draws and APB handshakes in flight are discarded, and the
 version counter restarts, so the first delta after the reset is version 1.
 
 APB reset
@@ -271,9 +277,17 @@ APB reset
 ``presetn`` resets only the APB slave and the ``pclk`` side of its crossing. The
 configuration registers keep their values, and deltas, draws and grants go on
 unchanged. The slave leaves reset at the third ``pclk`` edge after ``presetn``
-rises. While it is in reset ``apb_pready`` is low and no transfer is accepted. An
-access that is already in its setup or access phase when the slave leaves reset
-is then served normally.
+rises. ``presetn`` must stay low for at least two ``pclk`` cycles with ``pclk``
+running, since a shorter pulse may reach no ``pclk`` edge while the master that it
+resets drops its access. The slave enters reset at the second ``pclk`` edge after
+the first edge that samples ``presetn`` low, so a response that it holds stays
+up until then, and with a two-cycle pulse into the first cycle after
+``presetn`` rises. While the slave is in reset ``apb_pready`` is low and no
+transfer is accepted. An access that is already in its setup or access phase
+when the slave leaves reset is handled as if its setup phase came at that edge.
+It therefore ends with ``apb_pslverr`` if the core is then still in reset, and it
+may be performed a second time if the ``clk`` side had performed it before the
+APB reset.
 
 Command-processor interface
 ---------------------------
@@ -295,8 +309,17 @@ version. A delta whose mask is empty goes to no die.
 The ingest stages never stall. ``cp_wr_ready`` is a register that is high while
 fewer than 64 writes are accepted and not yet read out of the ingest FIFO,
 counting the write accepted at the same edge, so every accepted write finds a
-FIFO entry. A write that the filter drops leaves the count at the filter stage. With die credits never short and no NAK, the first edge at which a delta
-is valid at a die port is 8 edges after its acceptance. The bound is 12.
+FIFO entry. It does not depend on ``cp_wr_valid``, and a write offered may be
+withdrawn before it is accepted. A write that the filter drops leaves the count
+at the filter stage. Entries read out of the FIFO still wait in the macros'
+output register, the skid register and the partitions' elastic buffers, so while
+the dies return no credits, 66 + ``ELASTIC_DEPTH`` writes that hit a window are
+accepted before ``cp_wr_ready`` falls.
+
+With die credits never short, no NAK and ``ELASTIC_DEPTH`` 3 or more, the first
+edge at which a delta is valid at a die port is 8 edges after its acceptance.
+The bound is 12. At depth 2 the fan-out sends two deltas in three cycles, so
+back-to-back writes queue in the FIFO.
 
 Draws
 ~~~~~
@@ -308,7 +331,8 @@ The draw is granted once every die *N* in ``cp_draw_dies`` is satisfied:
 
 * die *N* has acknowledged ``min(V, L[N])``, where *V* is the draw's recorded
   version and ``L[N]`` is the last version stamped with die *N* in its mask
-  (0 when there is none), both compared modulo 2^16; or
+  (0 when there is none), taken in the order in which they were stamped,
+  however many versions lie between them; or
 * die *N* is disabled and has acknowledged ``L[N]`` exactly (its stream is
   complete), or was never enabled since the core reset.
 
@@ -318,6 +342,8 @@ version. Draws are granted in acceptance order, at most
 one per cycle, each with one cycle of ``disp_grant_valid`` and its
 ``cp_draw_id``. ``cp_draw_ready`` is a register that is high while fewer than 32
 draws are accepted and not granted, counting the draw accepted at the same edge.
+It does not depend on ``cp_draw_valid``, and a draw offered may be withdrawn
+before it is accepted.
 
 Grant latency is counted to the edge that sets ``disp_grant_valid``, from the
 latest of these edges: the one at which the partition's return register takes
@@ -359,9 +385,10 @@ order and then continues with new deltas. A NAK with *A* = *S* is an
 acknowledgment only, since nothing after *A* was sent. A NAK that arrives during
 a replay restarts the replay from its own *A* + 1. Deltas that were already on
 their way to the die port when the NAK arrived still appear there before the
-replay. The die discards them, because their version is not the one that it
-expects. Every die must therefore accept a delta only when its version is the
-next one that it expects.
+replay. The last of them is valid at the die port no later than edge *n* + 3,
+where *n* is the edge at which the partition samples the NAK. The die discards
+them, because their version is not the one that it expects. Every die must
+therefore accept a delta only when its version is the next one that it expects.
 
 The partition stops sending new deltas while 256 sent deltas are not
 acknowledged (its replay buffer is full), and while a replay is in progress.
@@ -380,6 +407,9 @@ for the replay-buffer address and ``die_tx_version``. A granule 4 whose version
 field, after correction, differs from that version counts as uncorrectable, and
 the delta goes out with the partition's version. The stream to the die therefore
 stays complete and in order after any error in the version field.
+
+A draw whose epoch-table entry has an uncorrectable error is counted and granted
+with the entry as read.
 
 APB interface
 -------------

@@ -240,8 +240,10 @@ the next cycle. The fan-out adds that credit in the same cycle and can load its
 register for the partition at *t* + 1, and the buffer loads the entry at
 *t* + 2. An entry loaded at edge *L* can be popped at *L* + 1 at the earliest, so
 an entry is reused every three cycles, and three entries sustain one delta per
-cycle. ``ELASTIC_DEPTH`` is therefore at least 3. A register stage added to the
-spine in either direction adds one cycle to the loop and one to that minimum.
+cycle. Full rate therefore needs ``ELASTIC_DEPTH`` 3. At depth 2 the fan-out
+sends two deltas in three cycles, so back-to-back writes queue in the FIFO. A
+register stage added to the spine in either direction adds one cycle to the loop
+and one to the depth that full rate needs.
 
 The fan-out sends to every partition in a delta's die mask in the same cycle. A
 partition that runs short of die credits or replay space stops the broadcast
@@ -254,17 +256,31 @@ Protocol rules
 Versions compare modulo 2^16 by the sign of the 16-bit difference. The number
 of versions in flight for one die is bounded by the replay buffer (256), the
 FIFO (64), the elastic buffer (at most 5) and the pipeline registers (about
-12), under 340, so two versions that are ever compared lie far closer than
-32,768.
+12), under 340. In the partition and at the top's returns, two versions that
+are compared therefore lie closer than 340.
 
 Die enables are applied at the stamp, and every delta carries the mask in force
 then. A disable takes effect for later deltas. Deltas already stamped still
-reach the die, the gate waits for the die up to the last version stamped for it
-(``L[N]``), and ``spine_enable`` falls once the die has acknowledged ``L[N]``
-exactly. From then on, and for a die never enabled since the core reset, the
-gate treats the die as satisfied without comparing versions. This is what keeps
-a draw from hanging 32,768 versions after a disable, when the frozen ``L[N]``
-and the new draw version would otherwise compare across the wrap.
+reach the die, and ``spine_enable`` falls once the die has acknowledged the last
+version stamped for it (``L[N]``) exactly.
+
+A draw can wait in the epoch table while any number of versions is stamped, and
+a disabled die can hold back its acknowledgments for as long, so the gate never
+compares a draw's version with an acknowledgment that may lie far from it. The
+stamp records with each draw, per die, whether the draw's version was stamped
+for the die. If it was not, the die was disabled before the draw, ``L[N]`` is
+frozen and lies below the draw's version, and the die is satisfied exactly when
+it has acknowledged ``L[N]``. This also covers a die never enabled, whose
+``L[N]`` and acknowledgment stay 0. If it was, the die is satisfied once it has
+acknowledged the draw's version. Since enables are never set after the first
+stamp, the draws of the second kind are the oldest for each die. The gate
+counts them, and counts the oldest of them that the die has acknowledged,
+taking all of them whenever the acknowledgment reaches the newest one's version.
+A draw that the counts have not cleared is followed by at most 31 draws, each
+stamped before the acknowledgment reached the version of the one before it and
+so within 340 versions of it. Its version therefore lies less than 31 x 340
+(10,540) versions behind the acknowledgment, and the comparison by sign that
+the gate makes for it is exact.
 
 An enable can only be set while no version has been stamped since the core
 reset. A set written later has no effect and is not kept, so every enabled die
