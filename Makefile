@@ -60,7 +60,7 @@ bench-depth:
 	done; \
 	exit $$status
 
-# The two dispatch-gate cases at other depths. Below one credit loop the deltas reach
+# The dispatch-gate cases at other depths. Below one credit loop the deltas reach
 # the dies at two thirds of the write rate, so the draws wait half as long again.
 GATE_DEPTHS ?= 2
 
@@ -70,7 +70,7 @@ bench-gate-depth:
 	  dir=$(BENCH_DEPTH_DIR)/gate_depth$$depth; \
 	  $(BENCH_DEPTH_BUILD) \
 	    || { echo "bench-gate-depth: depth $$depth did not build (see $$dir/build.log)"; status=1; continue; }; \
-	  for test in gate_disabled_stall gate_long_wait; do \
+	  for test in gate_disabled_stall gate_long_wait gate_disable_each; do \
 	    $$dir/obj/bench +verilator+seed+1 +test=$$test +period_ns=$(CLK_PERIOD_NS) > $$dir/$$test.log 2>&1; \
 	    if grep -q "^BENCH PASS" $$dir/$$test.log && ! grep -q "^BENCH FAIL" $$dir/$$test.log; then \
 	      echo "bench-gate-depth: depth $$depth $$test PASS"; \

@@ -1380,6 +1380,19 @@ package dbc_bench_pkg;
       end
     endtask
 
+    task wait_acked(int die, int version, int limit = 5000);
+      int waited;
+      waited = 0;
+      while (ref_model.acked[die] < version) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("die %0d acknowledged %0d, waiting for %0d", die, ref_model.acked[die], version));
+          return;
+        end
+      end
+    endtask
+
     // Core reset between scenarios; die 0 may get a smaller buffer or fewer initial credits
     task restart_core(int depth0, int initial0);
       drain();
@@ -2330,20 +2343,104 @@ package dbc_bench_pkg;
       drain();
     endtask
 
+    // Each die in turn leaves the stream with its last versions unacknowledged. Every L[N]
+    // has bits 0 to 8 set and the dies differ in the bits above, so a draw that waits for a
+    // wrong L[N] is either granted early or never.
+    task gate_disable_each();
+      int last_versions [DIES] = '{511, 1023, 1535, 2047};
+      prompt_dies(0, 1);
+      configure_one_window(4'hF);
+      for (int n = 0; n < DIES; n++) begin
+        gate_disable_one(n, last_versions[n]);
+      end
+      drain();
+    endtask
+
+    // Die N stops acknowledging four versions short of last, takes the rest and is disabled,
+    // so L[N] is last. Draws naming it wait while writes go on for the other dies and while
+    // it acknowledges all but L[N], and are granted once it acknowledges L[N].
+    task gate_disable_one(int die, int last);
+      int held;
+      int release_edge;
+      int limit;
+      held = 4;
+
+      // Acknowledged up to a few versions short of L[N]
+      traffic(last - held - ref_model.version, 100, 100, 0, 0, 0, 4'hF);
+      wait_traffic();
+      wait_acked(die, last - held);
+      die_model[die].hold_acks = 1;
+      traffic(held, 100, 100, 0, 0, 0, 4'hF);
+      wait_traffic();
+      wait_newest(die, last);
+
+      // Disable with L[N] stamped and not acknowledged
+      config_write(REG_DIE_ENABLE, {28'b0, ref_model.die_enable & ~(4'b0001 << die)});
+      if (ref_model.last_stamp[die] != last || ref_model.acked[die] != last - held) begin
+        fail($sformatf("bench: die %0d stopped at %0d with %0d acknowledged", die, ref_model.last_stamp[die],
+                       ref_model.acked[die]));
+      end
+      apb_check(REG_STATUS);
+
+      // Draws stamped after the disable, one for the die alone and one for every die
+      traffic(200, 100, 100, 0, 0, 0, 4'hF);
+      script_draw(4'b0001 << die);
+      script_draw(4'hF);
+      step(20);
+
+      // Partial acknowledgments grant nothing
+      die_model[die].force_return(last - 2, 0, 0);
+      step(GRANT_BOUND + 4);
+      die_model[die].force_return(last - 1, 0, 0);
+      step(GRANT_BOUND + 4);
+      if (ref_model.acked[die] != last - 1 || ref_model.draws.size() != 2) begin
+        fail($sformatf("die %0d at %0d of %0d acknowledged with %0d draws waiting, expected 2", die,
+                       ref_model.acked[die], last, ref_model.draws.size()));
+      end
+
+      // The acknowledgment reaches the pins within two edges, and each grant may then take the bound
+      release_edge = cycle;
+      limit = 2 + 2 * (GRANT_BOUND + 1);
+      die_model[die].hold_acks = 0;
+      while (ref_model.draws.size() > 0 && cycle - release_edge < limit) begin
+        step(1);
+      end
+      if (ref_model.draws.size() > 0) begin
+        fail($sformatf("%0d draws not granted %0d edges after die %0d acknowledged %0d", ref_model.draws.size(),
+                       limit, die, last));
+      end
+      if (write_budget == 0) begin
+        fail("bench: the writes ended before the grants");
+      end
+      apb_check(REG_STATUS);
+      wait_traffic();
+    endtask
+
+    // Core reset between cases, with nothing in flight
+    task core_restart();
+      core_reset_assert();
+      step(80);
+      core_reset_release(0);
+      step(60);
+    endtask
+
     // Each gate case from its own core reset
-    task test_gate(bit stall, bit long_wait);
+    task test_gate(bit stall, bit long_wait, bit disable_each);
       power_on();
       if (stall) begin
         gate_disabled_stall();
       end
-      if (stall && long_wait) begin
-        core_reset_assert();
-        step(80);
-        core_reset_release(0);
-        step(60);
-      end
       if (long_wait) begin
+        if (stall) begin
+          core_restart();
+        end
         gate_long_wait();
+      end
+      if (disable_each) begin
+        if (stall || long_wait) begin
+          core_restart();
+        end
+        gate_disable_each();
       end
       end_run(0, 0);
     endtask
@@ -2698,15 +2795,19 @@ package dbc_bench_pkg;
         end
         "gate": begin
           max_cycles = 160000;
-          test_gate(1, 1);
+          test_gate(1, 1, 1);
         end
         "gate_disabled_stall": begin
           max_cycles = 80000;
-          test_gate(1, 0);
+          test_gate(1, 0, 0);
         end
         "gate_long_wait": begin
           max_cycles = 80000;
-          test_gate(0, 1);
+          test_gate(0, 1, 0);
+        end
+        "gate_disable_each": begin
+          max_cycles = 7000;
+          test_gate(0, 0, 1);
         end
         "test_mode": begin
           max_cycles = 8000;
