@@ -210,7 +210,7 @@ TOP_ENV := env DBC_PLATFORM=$(PLATFORM_COPY) DBC_SDC=$(TOP_SDC) DBC_FUNC_SDC=$(T
 TOP_VIEWS := $(DIE)/dbc_die_port.lef $(DIE)/dbc_die_port_slow.lib $(DIE)/dbc_die_port_fast.lib
 
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top stitch-top repeat-top place-top cts-top balance-top groute-top droute-top
-.PHONY: eco-top final-top image-top
+.PHONY: eco-top space-top final-top image-top
 synth-top: abstract-die-port
 	@$(STAGE) $(TOP)/synth.key $(PLATFORM_KEY) $(TOP_VIEWS) $(TOP_RTL) $(TOP_SDC) \
 	  flow/dbc_top/config.mk flow/scripts/run_synth.sh -- \
@@ -292,10 +292,16 @@ eco-top: droute-top
 	  DBC_PRIOR_DRC=$(TOP)/reports/eco1_drc.rpt \
 	  DBC_ECO_HOLD_MARGIN=5 $(OPENROAD) flow/scripts/eco_top.tcl'
 
-final-top: eco-top
-	@$(STAGE) $(TOP)/final.key $(TOP)/eco.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl \
+# Signal wires closer to the partitions' clock trunk than its rule's spacing,
+# routed again with that spacing
+space-top: eco-top
+	@$(STAGE) $(TOP)/space.key $(TOP)/eco.key $(SETUP) flow/scripts/route_reserve.tcl flow/scripts/trunk_space.tcl -- \
+	  $(RUN) $(TOP)/space $(TOP_ENV) DBC_INPUT=$(TOP)/eco.odb $(OPENROAD) flow/scripts/trunk_space.tcl
+
+final-top: space-top
+	@$(STAGE) $(TOP)/final.key $(TOP)/space.key $(DIE)/final.key $(SETUP) $(EXTRACT) flow/scripts/finish.tcl \
 	  flow/scripts/stream_gds.sh -- \
-	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/eco.odb $(OPENROAD) flow/scripts/finish.tcl && \
+	  bash -c '$(RUN) $(TOP)/final $(TOP_ENV) DBC_SDC=$(TOP_FLOW_SDC) DBC_INPUT=$(TOP)/space.odb $(OPENROAD) flow/scripts/finish.tcl && \
 	  flow/scripts/stream_gds.sh dbc_top $(TOP)/final.def $(TOP)/final.gds \
 	  "$(CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_COPY)/lef/$(macro).lef) $(DIE)/dbc_die_port.lef" \
 	  "$(CELL_GDS) $(DIE)/final.gds"'

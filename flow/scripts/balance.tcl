@@ -13,7 +13,12 @@ set block [ord::get_db_block]
 # registers were clocked 40 to 65 ps after the others (record top_route,
 # top-route-21 and top-route-22). A clock buffer whose sinks all lie
 # across a stack from it moves to its sinks' centroid, so that only its
-# input, one wire, crosses the stack, nearer its parent.
+# input, one wire, crosses the stack, nearer its parent. The tree's dummy
+# loads (clkload*) stand beside their driver and are left out of the sinks,
+# since one of them kept clkbuf_5_24__f_clk_regs east of the east stack
+# with all six of its leaf buffers west of it, and three cp input registers
+# were clocked 49 ps after the port registers' mean (top-signoff-20). They
+# move with their driver.
 proc clock_buffers_to_sinks { block } {
   set stacks [dict create]
   foreach inst [$block getInsts] {
@@ -48,8 +53,13 @@ proc clock_buffers_to_sinks { block } {
     set sum_y 0
     set sinks_x0 {}
     set sinks_x1 {}
+    set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] == $driver} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
         continue
       }
       set box [[$iterm getInst] getBBox]
@@ -71,6 +81,10 @@ proc clock_buffers_to_sinks { block } {
       if {($driver_x1 <= $stack_x0 && $sinks_x0 >= $stack_x1) || ($driver_x0 >= $stack_x1 && $sinks_x1 <= $stack_x0)} {
         $driver setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
         $driver setPlacementStatus PLACED
+        foreach load $loads {
+          $load setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+          $load setPlacementStatus PLACED
+        }
         lappend moved [$driver getName]
         break
       }
