@@ -257,17 +257,17 @@ their ten scan inputs by broadcast, and every chain keeps its own scan output.
      - ``scan_in[16:10]``
      - ``scan_out[46:40]``
      - ``clk``
-     - 320
+     - 337 (chains 0 to 5) or 338
    * - top, APB
      - ``scan_in[17]``
      - ``scan_out[47]``
      - ``pclk``
      - 55
 
-The longest chain is 320, so a full load takes 320 shift cycles, 3.2 us at
+The longest chain is 338, so a full load takes 338 shift cycles, 3.38 us at
 10 ns. ``SDFH`` has only an inverting output, so a chain of odd length
-delivers its data inverted at its scan output (the 293-long partition chains
-and the APB chain). ``test_mode`` opens the clock gates and bypasses the reset
+delivers its data inverted at its scan output (the 293-long partition chains,
+the 337-long top chains and the APB chain). ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers, so ``rst_n`` controls the resets directly during test. A capture
 is one clock edge with ``scan_en`` at 0 and ``test_mode`` still at 1. Each
 scan output is gated with ``scan_en`` and stays low in functional operation.
