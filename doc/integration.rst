@@ -226,10 +226,10 @@ that the SRAM views state at the testbench's sustained workload, about
 requirements' estimates (2.0 mW per 256x64, 1.2 mW per 64x64 and 0.6 mW for
 the 32x46), so the analysed drop bounds the estimated case from above. The
 SRAM views are abstract, typical-only models, so every power and drop figure
-of the block is an estimate. The partition signs off at 0.300% on VDD and
-0.304% on VSS with 23.7 mW, and the top at 1.176% on VDD and 1.279% on VSS
-with 147.0 mW for the whole block, all estimates; the two levels add up to
-1.477% and 1.583% (``runs/signoff/dbc_die_port.txt``,
+of the block is an estimate. The partition signs off at 0.304% on VDD and
+0.304% on VSS with 23.7 mW, and the top at 1.131% on VDD and 1.279% on VSS
+with 147.5 mW for the whole block, all estimates; the two levels add up to
+1.435% and 1.583% (``runs/signoff/dbc_die_port.txt``,
 ``runs/signoff/dbc_top.txt``, the run table ``runs/table.rst``).
 
 Scan

@@ -102,6 +102,8 @@ runs and sign-off runs that followed, is in ``table.rst``. The records are:
 * ``top_power_grid``: the analysis of the top's static drop, the denser
   grids that it led to, and the two runs on them;
 * ``make_signoff``: the runs of ``make signoff`` from a clean checkout;
+* ``gate_repair``: the dispatch gate and ready reset repair, the macros'
+  check margin, and the layout of both levels that followed;
 * ``coverage``, ``targets``, ``flat_timing``, ``scan_shift_sim`` and
   ``four_state_sim``: the project's own checks.
 
@@ -112,12 +114,15 @@ The ``runs/signoff.csv`` rows of both levels are written by ``signoff run
 RTL freeze
 ----------
 
-The RTL is frozen at commit 111a2a8, the last RTL change (the APB read
-holding register of ``dbc_config`` lost its reset, so that a read whose
-acknowledge is crossing when a core reset starts still returns its value;
-bench run ``apb_read_reset``). Bench, coverage and mutants pass at both levels
-on it. A later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit e4cbea7, the last RTL change: the dispatch gate
+judges draws correctly however far the versions move while they wait, and
+the port readies enter reset one edge ahead of the core (record
+``gate_repair``, failing bench cases in the ``gate`` and ``core_reset``
+runs). The change before it was commit 111a2a8 (the APB read holding
+register of ``dbc_config`` lost its reset; bench case ``apb_read_reset``,
+now part of the ``apb_access`` run). Bench, coverage and mutants pass at both
+levels on it. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Function
 --------
@@ -147,7 +152,8 @@ Function
        commit that follows it (a black-box netlist that OpenSTA could not
        read, and a self-test that could not turn a firm macro). On a new
        machine, 9 of 9 steps passed on commit 2ba112e in 1,122 s and on
-       aac3f34 in 1,034 s (``runs/release.rst``)
+       aac3f34 in 1,034 s (``runs/release.rst``), and after the gate
+       repair on 59028f3 in 742 s and on 03f1f33 in 848 s
 
 Both mutant runs use the commands of ``make mutants``. ``mutants-freeze`` ran
 on the bench as it stood at the RTL freeze. ``mutants-port-bench`` added
@@ -165,7 +171,9 @@ then checked for no error. The new bench caught all four partition survivors of
 ``spine_ack_valid`` stuck at 1.
 
 The four mutants that survive at the top are listed below, because no test at
-the top's pins can reach them. ERR_INJECT flips data bits 0 and 1 of a granule,
+the top's pins can reach them. They are numbered as in the draw of
+``top-signoff-21``, where the send decoder's mutant is 28 (29 in release
+1.0's draw). ERR_INJECT flips data bits 0 and 1 of a granule,
 bits 48 and 49 of granule 4 and bits 0 and 1 of an epoch-table entry. Nothing
 else puts an error into a stored word.
 
@@ -185,7 +193,7 @@ else puts an error into a stored word.
      - epoch table: the correction of entry bit 21 (version bit 1) is stuck
        at 0
      - epoch-table injection flips the draw ID's bits 0 and 1 only
-   * - 29
+   * - 28
      - partition 1, send decoder, granule 0: data bit 16 (syndrome 22) is
        never corrected
      - at the top the spine carries the FIFO's word, which is flipped only at

@@ -766,3 +766,33 @@ with the macros and, at the top, the partitions' outlines.
      - 
      - 
      - flat_timing; commit 5445369 on top-signoff-19's files: shift sessions hold the clock gates' SE at 0 (8,640 registers were unclocked): PASS in 12 sessions, shift hold inside the partition 36.9 / 23.2 / 11.0 ps
+   * - die-signoff-13
+     - partition
+     - sign-off
+     - +0.0313
+     - 
+     - 0
+     - 0
+     - 0
+     - die 12,159
+     - gate_repair; new machine, empty build folder, macros' checks 10% more (commit f15d033): SIGNOFF PASS, 28 checks; hold +11.7 ps (FF, into a replay macro), 9,629 logic cells
+   * - top-route-25
+     - top
+     - sign-off
+     - +0.0073
+     - 
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - gate_repair; RTL of e4cbea7 with release 1.0's flow: 42 min to GDS, ECO rounds 0 and 0 router violations; top-signoff-20 SIGNOFF FAIL: port skew 49.2 ps at SS (3 cp input registers behind a clock buffer across the east FIFO stack), one M4 spacing fault against the partition clock trunk
+   * - top-route-26
+     - top
+     - sign-off
+     - +0.0015
+     - +0.0015
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - gate_repair; balance moves dummy loads with their driver, new stage space-top (commit 28d0ca8), from the balance stage: ECO rounds 60 and 0 router violations, space-top found no net; top-signoff-21 SIGNOFF PASS, 29 checks with die-signoff-14 (PASS, 28); port skew 23.6 ps, hold +5.4 ps (FF, into a register file), slew worst 310.2 ps; flat timing PASS, 12 sessions; handoff-5 PASS
