@@ -241,8 +241,9 @@ The project's checks in the same ``make signoff`` (3,423 s in all):
 ``flat-timing-selftest`` fails its stale case "no abutted die ports
 listed", as in release 1.0 (listed miss), so the run ends ``FAIL:
 flat-timing-selftest``. Flat timing now derates the replay macros as the
-partition does, and the partition's hold inside the flat session is within
-0.2 ps of the partition alone.
+partition does. Hold inside each partition reads 45.3 to 45.5 ps at SS in
+the flat session against 44.0 ps alone, and the same as alone at TT and FF
+within 0.3 ps.
 
 ``make handoff`` on that build (``handoff-5``, 4 min 9 s): PASS, 26 files,
 the partition's views identical to those the top was built on (record

@@ -53,7 +53,9 @@ final commit.
 - `make flat-timing-selftest` fails one case of seven: "no abutted die
   ports listed" was a bad input on the abutted floorplan and is none on the
   revised one, where every die port has its own buffer and wire. It stays
-  in as a listed miss, so `make signoff` ends with `FAIL:
+  in as a listed miss, with a row in `signoff/pending` (added after
+  `top-signoff-21`; a row of the project's own, which the sign-off command
+  does not judge), so `make signoff` ends with `FAIL:
   flat-timing-selftest` although every sign-off and check passes. The other
   six cases fail the check as they should.
 - Mutants: at this draw, four survive the top-level bench at the top
@@ -102,7 +104,7 @@ final commit.
 | top port skew | at most 47.15 ps | 23.6 ps at SS, the worst corner | `top-signoff-21` | met |
 | top cells | at most 28,000 | size check passes, cells inside the partitions not counted; 10,174 logic and 16,674 placed at the top | `top-signoff-21` | met |
 | top power | estimate | 147.5 mW | `top-signoff-21` | estimate |
-| flat timing, 12 sessions, with slew | at least 0, no pin over | worst setup +32.6 ps (func SS), worst hold +5.4 ps (FF); no slew pin over | `make flat-timing` on that build | met |
+| flat timing, 12 sessions, with slew | at least 0, no pin over | worst setup +32.6 ps (func SS), worst hold +5.4 ps (FF, into a register file, estimate); no slew pin over | `make flat-timing` on that build | met |
 
 ### Other results
 
