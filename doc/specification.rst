@@ -273,9 +273,10 @@ frozen and lies below the draw's version, and the die is satisfied exactly when
 it has acknowledged ``L[N]``. This also covers a die never enabled, whose
 ``L[N]`` and acknowledgment stay 0. If it was, the die is satisfied once it has
 acknowledged the draw's version. Since enables are never set after the first
-stamp, the draws of the second kind are the oldest for each die. The gate
-counts them, and counts the oldest of them that the die has acknowledged,
-taking all of them whenever the acknowledgment reaches the newest one's version.
+stamp, the draws whose version was stamped for a die are the oldest waiting
+draws for that die. The gate counts them, and counts the oldest of them that
+the die has acknowledged, taking all of them whenever the acknowledgment
+reaches the newest one's version.
 A draw that the counts have not cleared is followed by at most 31 draws, each
 stamped before the acknowledgment reached the version of the one before it and
 so within 340 versions of it. Its version therefore lies less than 31 x 340
