@@ -254,4 +254,6 @@ environment): 9 of 9 steps on commit 59028f3 in 742 s and on commit
 
 Not done: ``make signoff`` from a clean checkout of the final commit (the
 build folder began empty this session, but its stages were built at the
-commits named above); ``signoff run --release``; a new release tag.
+commits named above); a new release tag. The macros' check margin has no
+committed test: the OpenSTA probe in the first section was run by hand, and
+sign-off's timing shows the larger checks only through the slack figures.
