@@ -252,6 +252,13 @@ the partition's views identical to those the top was built on (record
 environment): 9 of 9 steps on commit 59028f3 in 742 s and on commit
 03f1f33 in 848 s.
 
+``signoff run --release`` on the same build, each in its own output folder
+and not recorded: ``die-release-3`` SIGNOFF PASS, 29 checks (mutants by the
+top-level bench alone at the bars, the partition's survivors those of
+release 1.0: three in the send decoder's correction and ``spine_ack_valid``
+stuck at 1), and ``top-release-3`` SIGNOFF PASS, 30 checks, ``record``
+comparing its 18 figures with ``runs/signoff.csv`` and passing.
+
 Not done: ``make signoff`` from a clean checkout of the final commit (the
 build folder began empty this session, but its stages were built at the
 commits named above); a new release tag. The macros' check margin has no

@@ -796,3 +796,23 @@ with the macros and, at the top, the partitions' outlines.
      - 0
      - die 79,163
      - gate_repair; balance moves dummy loads with their driver, new stage space-top (commit 28d0ca8), from the balance stage: ECO rounds 60 and 0 router violations, space-top found no net; top-signoff-21 SIGNOFF PASS, 29 checks with die-signoff-14 (PASS, 28); port skew 23.6 ps, hold +5.4 ps (FF, into a register file), slew worst 310.2 ps; flat timing PASS, 12 sessions; handoff-5 PASS
+   * - die-release-3
+     - partition
+     - sign-off
+     - +0.0313
+     - 
+     - 0
+     - 0
+     - 0
+     - die 12,159
+     - gate_repair; signoff run --release on die-signoff-14's build: SIGNOFF PASS, 29 checks
+   * - top-release-3
+     - top
+     - sign-off
+     - +0.0015
+     - 
+     - 0
+     - 0
+     - 0
+     - die 79,163
+     - gate_repair; signoff run --release on top-route-26: SIGNOFF PASS, 30 checks, record 18 of 18

@@ -45,6 +45,10 @@ final commit.
   route again.
 - Project checks in that `make signoff`: `check-targets`, `check-die-port-pins`, `flat-timing` (12 sessions: func and shift at SS, TT and FF, flat and partition alone), `four-state-sim`, `scan-shift-sim` and `check-drop-sum` pass, and so do their self-tests but one case (Open). The run took 3,423 s and ended `FAIL: flat-timing-selftest`.
 - Hand-off: `make handoff` on that build (`handoff-5`): PASS, 26 files (per level GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at three corners, func and shift SDC and the SDC they source); the partition's Liberty and LEF are those the top was built on (record `runs/handoff.rst`).
+- Release bars: `signoff run --release` on the same build passed at both
+  levels (`die-release-3`, 29 checks; `top-release-3`, 30 checks, its 18
+  recorded figures equal to `runs/signoff.csv`). No tag was made, since the
+  build is not that of one clean checkout.
 - CI: `.ci/run` in a fresh clone of commit 03f1f33 with an empty
   environment: 9 of 9 steps passed in 848 s. The commits after it change records, documents and this file only.
 
