@@ -153,7 +153,8 @@ Function
        read, and a self-test that could not turn a firm macro). On a new
        machine, 9 of 9 steps passed on commit 2ba112e in 1,122 s and on
        aac3f34 in 1,034 s (``runs/release.rst``), and after the gate
-       repair on 59028f3 in 742 s and on 03f1f33 in 848 s
+       repair on 59028f3 in 742 s, on 03f1f33 in 848 s and on 4dc20a5 in
+       795 s
 
 Both mutant runs use the commands of ``make mutants``. ``mutants-freeze`` ran
 on the bench as it stood at the RTL freeze. ``mutants-port-bench`` added

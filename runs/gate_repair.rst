@@ -249,8 +249,8 @@ within 0.3 ps.
 the partition's views identical to those the top was built on (record
 ``handoff``). ``make bench-depth`` on the repaired RTL: full rate at depths
 3 and 4, 66% at 2, as before. CI (``.ci/run``, fresh clone, empty
-environment): 9 of 9 steps on commit 59028f3 in 742 s and on commit
-03f1f33 in 848 s.
+environment): 9 of 9 steps on commit 59028f3 in 742 s, on commit 03f1f33
+in 848 s and on commit 4dc20a5 in 795 s.
 
 ``signoff run --release`` on the same build, each in its own output folder
 and not recorded: ``die-release-3`` SIGNOFF PASS, 29 checks (mutants by the

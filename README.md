@@ -49,8 +49,10 @@ final commit.
   levels (`die-release-3`, 29 checks; `top-release-3`, 30 checks, its 18
   recorded figures equal to `runs/signoff.csv`). No tag was made, since the
   build is not that of one clean checkout.
-- CI: `.ci/run` in a fresh clone of commit 03f1f33 with an empty
-  environment: 9 of 9 steps passed in 848 s. The commits after it change records, documents and this file only.
+- CI: `.ci/run` in a fresh clone with an empty environment passed, 9 of
+  9 steps, on commit 03f1f33 in 848 s and on commit 4dc20a5 (this
+  layout's records, `signoff/pending`'s row and the documents' last
+  wording) in 795 s. The commit after it records that run only.
 
 ### Open
 
